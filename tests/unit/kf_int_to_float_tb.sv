@@ -1,0 +1,71 @@
+// Integer to float converter testbench
+
+module kf_int_to_float_tb;
+
+  localparam int FIELDS = 2;
+  localparam int MAX_VECTORS = 65536;
+
+  logic signed [17:0] value = '0;
+  logic [31:0]        result;
+
+  logic [32:0] raw [0:FIELDS*MAX_VECTORS+1];
+  logic [31:0] vectors [0:FIELDS*MAX_VECTORS];
+  string       path;
+  int          file;
+  int          count;
+  int          errors = 0;
+
+  kf_int_to_float u_dut (
+    .value(value),
+    .result(result)
+  );
+
+  initial begin
+    // load vectors
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "FAIL kf_int_to_float: no +vectors=FILE given");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "FAIL kf_int_to_float: cannot open %s", path);
+    end
+    $fclose(file);
+
+    // mark every element unwritten, so that a short or long file is caught
+    for (int index = 0; index <= FIELDS * MAX_VECTORS + 1; index++) begin
+      raw[index] = {1'b1, 32'd0};
+    end
+    $readmemh(path, raw);
+    count = raw[0][32] ? 0 : int'(raw[0][31:0]);
+    if (count <= 0 || count > MAX_VECTORS) begin
+      $fatal(1, "FAIL kf_int_to_float: bad vector count %0d in %s", count, path);
+    end
+    if (raw[FIELDS * count][32] || !raw[FIELDS * count + 1][32]) begin
+      $fatal(1, "FAIL kf_int_to_float: %s does not hold exactly %0d vectors", path, count);
+    end
+    for (int index = 0; index <= FIELDS * count; index++) begin
+      vectors[index] = raw[index][31:0];
+    end
+    $display("kf_int_to_float: %0d vectors from %s", count, path);
+
+    // apply and compare
+    for (int index = 0; index < count; index++) begin
+      value = vectors[1 + FIELDS * index][17:0];
+      #1;
+      if (result !== vectors[2 + FIELDS * index]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("  vector %0d: %0d gives %08x, expected %08x", index, value, result, vectors[2 + FIELDS * index]);
+        end
+      end
+    end
+
+    // report
+    if (errors != 0) begin
+      $fatal(1, "FAIL kf_int_to_float: %0d of %0d vectors wrong", errors, count);
+    end
+    $display("PASS kf_int_to_float: %0d vectors", count);
+    $finish;
+  end
+
+endmodule
