@@ -1,0 +1,96 @@
+// Gain memory
+
+module kf_gain_memory (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        early_reset_n,
+  input  logic        scan_en,
+  input  logic        request,
+  input  logic        write,
+  input  logic        write_select,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [1:0]  write_halves,
+  output logic [63:0] read_data_i,
+  output logic [63:0] read_data_q
+);
+
+  logic        sram_enable_i;
+  logic        sram_enable_q;
+  logic        sram_write;
+  logic        sram_read;
+  logic        payload_clk;
+  logic [8:0]  sram_address;
+  logic [63:0] sram_data;
+  logic [1:0]  sram_halves;
+  logic [63:0] sram_mask;
+  logic [63:0] sram_read_data_i;
+  logic [63:0] sram_read_data_q;
+  logic [63:0] capture_i;
+  logic [63:0] capture_q;
+
+  // Clear the enables with early_reset_n, a cycle ahead of reset_n, so that a write accepted
+  // before the reset completes. No flop driving the macro has a reset pin, so that no input can
+  // move inside the macro's hold window when rst_n falls.
+  always_ff @(posedge clk) begin
+    sram_enable_i <= request && !(write && write_select) && early_reset_n;
+    sram_enable_q <= request && !(write && !write_select) && early_reset_n;
+    sram_write <= request && write && early_reset_n;
+    sram_read <= request && !write && early_reset_n;
+  end
+
+  // Load the payload on requests only
+  kf_clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (request),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    sram_address <= address;
+    sram_data <= write_data;
+    sram_halves <= write_halves;
+  end
+
+  assign sram_mask = {{32{sram_halves[1]}}, {32{sram_halves[0]}}};
+
+  // Share address and data between the two macros
+  kf_sram_512x64 u_sram_i (
+    .clk        (clk),
+    .enable     (sram_enable_i),
+    .write      (sram_write),
+    .read       (sram_read),
+    .address    (sram_address),
+    .write_data (sram_data),
+    .write_mask (sram_mask),
+    .read_data  (sram_read_data_i)
+  );
+
+  kf_sram_512x64 u_sram_q (
+    .clk        (clk),
+    .enable     (sram_enable_q),
+    .write      (sram_write),
+    .read       (sram_read),
+    .address    (sram_address),
+    .write_data (sram_data),
+    .write_mask (sram_mask),
+    .read_data  (sram_read_data_q)
+  );
+
+  // Capture at the macro pins, then carry across the block
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_i <= '0;
+      capture_q <= '0;
+      read_data_i <= '0;
+      read_data_q <= '0;
+    end else begin
+      capture_i <= sram_read_data_i;
+      capture_q <= sram_read_data_q;
+      read_data_i <= capture_i;
+      read_data_q <= capture_q;
+    end
+  end
+
+endmodule

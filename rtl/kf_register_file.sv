@@ -1,0 +1,91 @@
+// Register file
+
+module kf_register_file #(
+  parameter int READ_PORTS = 5,
+  parameter int WRITE_PORTS = 3
+) (
+  input  logic                         clk,
+  input  logic                         scan_en,
+  input  logic [READ_PORTS-1:0][4:0]   read_address,
+  output logic [READ_PORTS-1:0][31:0]  read_data,
+  input  logic [WRITE_PORTS-1:0]       write_enable,
+  input  logic [WRITE_PORTS-1:0][4:0]  write_address,
+  input  logic [WRITE_PORTS-1:0][31:0] write_data
+);
+
+  localparam int ENTRIES = 32;
+
+  logic [ENTRIES-1:0][31:0] entry;
+
+  // Store entries behind their clock gates
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic [WRITE_PORTS-1:0] write_hit;
+    logic                   entry_enable;
+    logic                   entry_clk;
+    logic [31:0]            entry_value;
+    logic [31:0]            entry_flops;
+
+    // Decode the write addresses
+    always_comb begin
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        write_hit[p] = write_enable[p] && write_address[p] == 5'(e);
+      end
+    end
+
+    // Let the highest write port win
+    always_comb begin
+      entry_enable = 1'b0;
+      entry_value = '0;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        entry_enable = entry_enable || write_hit[p];
+        if (write_hit[p]) begin
+          entry_value = write_data[p];
+        end
+      end
+    end
+
+    kf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_flops <= entry_value;
+    end
+
+    assign entry[e] = entry_flops;
+  end
+
+  // Read each port through a balanced mux and the write-through bypass
+  for (genvar r = 0; r < READ_PORTS; r++) begin : gen_read
+    logic [31:0]            file_value;
+    logic [WRITE_PORTS-1:0] bypass_hit;
+    logic [WRITE_PORTS-1:0] bypass_select;
+    logic                   bypass_any;
+    logic [31:0]            bypass_value;
+
+    assign file_value = entry[read_address[r]];
+
+    // Pick the highest matching write port one-hot, in parallel with the file read
+    always_comb begin
+      bypass_any = 1'b0;
+      for (int p = WRITE_PORTS - 1; p >= 0; p--) begin
+        bypass_hit[p] = write_enable[p] && write_address[p] == read_address[r];
+        bypass_select[p] = bypass_hit[p] && !bypass_any;
+        bypass_any = bypass_any || bypass_hit[p];
+      end
+    end
+
+    always_comb begin
+      bypass_value = '0;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        bypass_value = bypass_value | (write_data[p] & {32{bypass_select[p]}});
+      end
+    end
+
+    assign read_data[r] = bypass_any ? bypass_value : file_value;
+  end
+
+endmodule
