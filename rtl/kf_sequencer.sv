@@ -1,0 +1,357 @@
+// Update sequencer
+
+module kf_sequencer #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  input  logic                  run,
+  input  logic [7:0]            hold,
+  input  logic [15:0]           round_period,
+  input  logic                  host_request,
+  input  logic                  host_write,
+  input  logic [1:0]            host_target,
+  input  logic [8:0]            host_word,
+  input  logic                  host_half,
+  input  logic [31:0]           host_write_data,
+  output logic                  host_ack,
+  output logic [31:0]           host_read_data,
+  output logic                  host_error,
+  output logic                  running,
+  output logic [24:0]           update_count,
+  output logic [31:0]           round_count,
+  output logic                  fault_pulse,
+  output logic [2:0]            fault_cavity,
+
+  output logic [LANES-1:0]      lane_issue,
+  output logic [LANES-1:0][2:0] lane_select_a,
+  output logic [LANES-1:0][2:0] lane_select_b,
+  output logic [LANES-1:0][2:0] lane_select_c,
+  output logic [LANES-1:0]      lane_negate_product,
+  output logic [LANES-1:0]      lane_negate_addend,
+  output logic [LANES-1:0][3:0] lane_aux,
+  output logic [LANES-1:0]      lane_write,
+  output logic [LANES-1:0][4:0] lane_destination,
+
+  output logic [2*LANES:0][4:0] read_address,
+  input  logic [31:0]           shared_read_data,
+  output logic [2:0]            load_source,
+  output logic [4:0]            load_destination,
+
+  output logic                  reciprocal_start,
+  output logic [4:0]            reciprocal_destination,
+  input  logic                  reciprocal_fault,
+
+  output logic                  state_request,
+  output logic                  state_write,
+  output logic [7:0]            state_address,
+  output logic [63:0]           state_write_data,
+  output logic [1:0]            state_write_halves,
+  input  logic [63:0]           state_read_data,
+
+  output logic                  gain_request,
+  output logic                  gain_write,
+  output logic                  gain_write_select,
+  output logic [8:0]            gain_address,
+  output logic [63:0]           gain_write_data,
+  output logic [1:0]            gain_write_halves,
+  input  logic [63:0]           gain_read_data_i,
+  input  logic [63:0]           gain_read_data_q,
+  input  logic [6:0]            gain_bin,
+
+  output logic [2:0]            cavity,
+  output logic                  snapshot_take,
+  output logic                  convert_valid,
+  output logic [1:0]            convert_select,
+  output logic                  drive_load,
+  output logic                  drive_component,
+  output logic                  drive_send,
+  output logic                  bin_load,
+  output logic                  push,
+  output logic                  capture_state,
+  output logic [2:0]            capture_index,
+  output logic                  record_commit,
+  output logic [24:0]           record_count
+);
+
+  localparam int WORD_WIDTH = 32 * LANES + 45;
+  localparam int SHARED = 32 * LANES;
+
+  localparam logic [1:0] PHASE_IDLE = 2'd0;
+  localparam logic [1:0] PHASE_ROUND = 2'd1;
+  localparam logic [1:0] PHASE_WAIT = 2'd2;
+
+  localparam logic [1:0] TARGET_STATE = 2'd0;
+  localparam logic [1:0] TARGET_GAIN_I = 2'd1;
+  localparam logic [1:0] TARGET_GAIN_Q = 2'd2;
+
+  // State words 0..13 of a cavity hold its estimate and covariance.
+  localparam logic [4:0] PROTECTED_WORDS = 5'd14;
+
+  localparam logic [2:0] LAST_CAVITY = 3'd7;
+
+  logic [1:0]            phase;
+  logic [9:0]            slot_cycle;
+  logic [9:0]            last_step;
+  logic [9:0]            host_cycle;
+  logic [9:0]            slot_last;
+  logic                  skip;
+  logic                  skip_now;
+  logic                  lookup_active;
+  logic [15:0]           round_timer;
+  logic                  period_elapsed;
+  logic                  run_previous;
+  logic                  slot_end;
+  logic                  round_end;
+  logic [WORD_WIDTH-1:0] rom_word;
+  logic [WORD_WIDTH-1:0] step_word;
+  logic                  step_active;
+
+  logic                  host_take;
+  logic                  host_busy;
+  logic [2:0]            host_stage;
+  logic                  host_refused;
+  logic                  host_access_state;
+  logic                  host_access_gain;
+  logic                  pending_write;
+  logic [1:0]            pending_target;
+  logic [8:0]            pending_word;
+  logic                  pending_half;
+  logic [31:0]           pending_data;
+  logic                  pending_error;
+  logic [63:0]           host_word_data;
+
+  // Look up the schedule one cycle ahead of execution
+  kf_schedule_rom #(
+    .LANES (LANES)
+  ) u_schedule_rom (
+    .step      (slot_cycle),
+    .word      (rom_word),
+    .last_step (last_step)
+  );
+
+  // The last step executes in host_cycle. The host request is decided in that cycle and reaches
+  // the memories one cycle later, after the update's final stores.
+  assign host_cycle = last_step + 10'd1;
+  assign slot_last = last_step + 10'd2;
+
+  assign skip_now = (slot_cycle == 10'd0) ? hold[cavity] : skip;
+  assign lookup_active = phase == PHASE_ROUND && slot_cycle <= last_step && !skip_now;
+  assign slot_end = phase == PHASE_ROUND && slot_cycle == slot_last;
+  assign round_end = slot_end && cavity == LAST_CAVITY;
+  assign period_elapsed = {1'b0, round_timer} + 17'd1 >= {1'b0, round_period};
+
+  // Step through slots and rounds
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      phase <= PHASE_IDLE;
+      cavity <= '0;
+      slot_cycle <= '0;
+      skip <= 1'b0;
+      round_timer <= '0;
+    end else begin
+      skip <= skip_now;
+
+      if (round_timer != 16'hFFFF) begin
+        round_timer <= round_timer + 16'd1;
+      end
+
+      case (phase)
+        PHASE_IDLE: begin
+          if (run) begin
+            phase <= PHASE_ROUND;
+            cavity <= '0;
+            slot_cycle <= '0;
+            round_timer <= '0;
+          end
+        end
+        PHASE_ROUND: begin
+          if (!slot_end) begin
+            slot_cycle <= slot_cycle + 10'd1;
+          end else if (!run) begin
+            phase <= PHASE_IDLE;
+          end else if (cavity != LAST_CAVITY) begin
+            cavity <= cavity + 3'd1;
+            slot_cycle <= '0;
+          end else if (period_elapsed) begin
+            cavity <= '0;
+            slot_cycle <= '0;
+            round_timer <= '0;
+          end else begin
+            phase <= PHASE_WAIT;
+          end
+        end
+        default: begin
+          if (!run) begin
+            phase <= PHASE_IDLE;
+          end else if (period_elapsed) begin
+            phase <= PHASE_ROUND;
+            cavity <= '0;
+            slot_cycle <= '0;
+            round_timer <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign running = phase != PHASE_IDLE;
+
+  // Load the microinstruction register
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      step_word <= '0;
+      step_active <= 1'b0;
+    end else begin
+      step_word <= rom_word;
+      step_active <= lookup_active;
+    end
+  end
+
+  // Decode lane fields
+  for (genvar k = 0; k < LANES; k++) begin : gen_lane_field
+    localparam int BASE = 32 * k;
+
+    assign lane_issue[k] = step_active && step_word[BASE];
+    assign lane_select_a[k] = step_word[BASE + 1 +: 3];
+    assign lane_select_b[k] = step_word[BASE + 4 +: 3];
+    assign lane_select_c[k] = step_word[BASE + 7 +: 3];
+    assign lane_negate_product[k] = step_word[BASE + 10];
+    assign lane_negate_addend[k] = step_word[BASE + 11];
+    assign read_address[2 * k] = step_word[BASE + 12 +: 5];
+    assign read_address[2 * k + 1] = step_word[BASE + 17 +: 5];
+    assign lane_aux[k] = step_word[BASE + 22 +: 4];
+    assign lane_write[k] = step_word[BASE + 26];
+    assign lane_destination[k] = step_word[BASE + 27 +: 5];
+  end
+
+  // Decode shared fields
+  assign read_address[2 * LANES] = step_word[SHARED +: 5];
+  assign load_source = step_active ? step_word[SHARED + 5 +: 3] : 3'd0;
+  assign load_destination = step_word[SHARED + 8 +: 5];
+  assign snapshot_take = step_active && step_word[SHARED + 25];
+  assign convert_valid = step_active && step_word[SHARED + 26];
+  assign convert_select = step_word[SHARED + 27 +: 2];
+  assign reciprocal_start = step_active && step_word[SHARED + 29];
+  assign reciprocal_destination = step_word[SHARED + 30 +: 5];
+  assign drive_load = step_active && step_word[SHARED + 35];
+  assign drive_component = step_word[SHARED + 36];
+  assign drive_send = step_active && step_word[SHARED + 37];
+  assign bin_load = step_active && step_word[SHARED + 38];
+  assign push = step_active && step_word[SHARED + 39];
+  assign capture_state = step_active && step_word[SHARED + 40];
+  assign capture_index = step_word[SHARED + 41 +: 3];
+  assign record_commit = step_active && step_word[SHARED + 44];
+  assign record_count = update_count;
+
+  // Share the memories between the schedule and the host
+  assign state_request = (step_active && step_word[SHARED + 13]) || host_access_state;
+  assign state_write = host_access_state ? pending_write : step_word[SHARED + 14];
+  assign state_address = host_access_state ? pending_word[7:0] : {cavity, step_word[SHARED + 15 +: 5]};
+  assign state_write_data = host_access_state ? {2{pending_data}} : {2{shared_read_data}};
+  assign state_write_halves = host_access_state ? {pending_half, !pending_half} : step_word[SHARED + 20 +: 2];
+
+  assign gain_request = (step_active && step_word[SHARED + 22]) || host_access_gain;
+  assign gain_write = host_access_gain && pending_write;
+  assign gain_write_select = pending_target == TARGET_GAIN_Q;
+  assign gain_address = host_access_gain ? pending_word : {gain_bin, step_word[SHARED + 23 +: 2]};
+  assign gain_write_data = {2{pending_data}};
+  assign gain_write_halves = {pending_half, !pending_half};
+
+  // Take a host request in the host slot, or at once between rounds
+  assign host_busy = host_stage != 3'd0;
+  assign host_take = host_request && !host_busy && (phase != PHASE_ROUND || slot_cycle == host_cycle);
+
+  // Refuse covariance and state writes to a cavity that runs
+  assign host_refused = host_target == 2'd3 ||
+                        (host_target == TARGET_STATE && host_write && running &&
+                         host_word[4:0] < PROTECTED_WORDS && !hold[host_word[7:5]]);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      host_stage <= '0;
+      host_access_state <= 1'b0;
+      host_access_gain <= 1'b0;
+      pending_error <= 1'b0;
+    end else begin
+      if (host_take) begin
+        host_stage <= 3'd1;
+      end else if (host_busy) begin
+        host_stage <= host_stage + 3'd1;
+      end
+      host_access_state <= host_take && !host_refused && host_target == TARGET_STATE;
+      host_access_gain <= host_take && !host_refused && host_target != TARGET_STATE;
+      if (host_take) begin
+        pending_error <= host_refused;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_take) begin
+      pending_write <= host_write;
+      pending_target <= host_target;
+      pending_word <= host_word;
+      pending_half <= host_half;
+      pending_data <= host_write_data;
+    end
+  end
+
+  // Return the response four cycles after the memory request
+  always_comb begin
+    case (pending_target)
+      TARGET_GAIN_I: host_word_data = gain_read_data_i;
+      TARGET_GAIN_Q: host_word_data = gain_read_data_q;
+      default: host_word_data = state_read_data;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      host_ack <= 1'b0;
+      host_error <= 1'b0;
+      host_read_data <= '0;
+    end else begin
+      host_ack <= host_stage == 3'd5;
+      if (host_stage == 3'd5) begin
+        host_error <= pending_error;
+        host_read_data <= '0;
+        if (!pending_write && !pending_error) begin
+          host_read_data <= pending_half ? host_word_data[63:32] : host_word_data[31:0];
+        end
+      end
+    end
+  end
+
+  // Count updates and rounds
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      run_previous <= 1'b0;
+      update_count <= '0;
+      round_count <= '0;
+    end else begin
+      run_previous <= run;
+      if (record_commit) begin
+        update_count <= update_count + 25'd1;
+      end
+      if (run && !run_previous) begin
+        round_count <= '0;
+      end else if (round_end) begin
+        round_count <= round_count + 32'd1;
+      end
+    end
+  end
+
+  // Forward innovation faults
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fault_pulse <= 1'b0;
+      fault_cavity <= '0;
+    end else begin
+      fault_pulse <= reciprocal_fault;
+      fault_cavity <= cavity;
+    end
+  end
+
+endmodule
