@@ -1,0 +1,153 @@
+==========================
+kenmare-kf design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Only faults shown by a failing case are listed. Cases 1 to 10 were found in the
+first plan, and cases 11 to 14 in the plan with those fixes in. Each fix is part of the design plan
+and the interface specification. A test or run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A host write to a cavity's states or covariance while running is lost or mixes with old values.
+       A write to cavity c+1's ``P00`` in update c's slot lands after c+1 has loaded it, and c+1
+       stores its old copy over it. Rewriting 21 words over 21 slots runs the cavity on a mix
+       (``P00`` = 1, ``P02`` = 90, ``P22`` = 100 gives ``P22'`` = -3,950).
+     - high
+     - Per-cavity hold bit. State and covariance writes are accepted only for a held cavity or a
+       stopped estimator, otherwise SLVERR. Noise words can be written at any time, and gain words
+       take effect as they land, as the interface specification states.
+     - Testbench ``+test=host``: refused writes to running cavities, a held cavity rewritten and
+       reloaded, hold then write of the next cavity.
+   * - 2
+     - An asynchronous ``rst_n`` during an SRAM write corrupts a word that survives the reset.
+       Address and enables clear inside the macro's hold window (0.99 ns on address, 1.07 ns on data
+       at the slow corner), and the write can land at another cavity's address. A zero-delay
+       simulation cannot show it.
+     - high
+     - The registers that drive SRAM inputs have no reset pin. Their enables are cleared
+       synchronously, and a write already issued completes.
+     - ``make check-sram-inputs`` on the synthesized netlist (its failing run on a netlist with a
+       reset on those registers is planned). Testbench ``+test=resets``: ``clk`` reset at each cycle
+       of a window around a store burst, state read back.
+   * - 3
+     - ``scan_en`` held constant in both modes breaks sign-off's rule that no inserted enable keeps
+       one value in every mode, and leaves the shift paths and the clock gates' ``SCE`` untimed and
+       without hold repair.
+     - medium
+     - ``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` holds ``scan_mode`` at 1 and the
+       resets inactive, and times ``scan_en`` as a port. The flow leaves ``scan_en`` free.
+     - ``make test-early`` in both modes in CI. Hold in ``shift`` at the fast corner in the full
+       sign-off run (planned).
+   * - 4
+     - The ``clk`` side does not know the phase of ``aclk``. A one-cycle strobe on an odd ``clk``
+       edge is missed by ``aclk``, and a request held for one ``aclk`` period is seen twice by
+       ``clk``, so about half of the host accesses hang or repeat.
+     - medium
+     - Requests to ``clk`` are toggles accepted once. Every signal to ``aclk`` is held until the
+       next request, so it is stable across any ``aclk`` edge, and no phase is needed.
+     - Testbench ``+test=host +aclk_delay_ns=0.3 +aclk_phase=1``, and accesses over both ``clk``
+       parities in ``+test=host``.
+   * - 5
+     - A reset of one domain with a host request in flight tears the request (bits clear at different
+       times) or lets a stale response end the next transfer.
+     - medium
+     - Each domain's reset state reaches the other as a registered signal, and the registers that
+       feed the other domain are reset synchronously. After an ``aclk`` reset the front end waits
+       until the ``clk`` side is idle. A ``clk`` reset gives SLVERR. A write in flight at either reset
+       may or may not take effect.
+     - Testbench ``+test=resets`` and ``+test=resets +aclk_delay_ns=0.5``: each reset alone with a
+       read pending, and an access right after each reset.
+   * - 6
+     - ``T``, the bin ``base`` and ``scale`` have no path into the lanes, and the bin none to the gain
+       address. The transition rows need six coefficients used eight or nine times each, and
+       6 states + 21 covariance entries + 6 coefficients = 33 entries, one over the file.
+     - high
+     - Aux operand sources for ``T``, ``base`` and ``scale``. The converter's bin drives the gain
+       address. The schedule folds ``T`` out of the coefficients, and the generator reports the peak
+       of live entries (30 with two lanes).
+     - ``python3 model/schedule.py --check`` (``make test-schedule``), which fails on more than 32
+       live entries or an update over 420 cycles.
+   * - 7
+     - The update is bound by its dependency chain, so a third lane barely shortens it, while
+       throughput is expected to scale with lanes. Lanes added only to reach the cell count would buy
+       nothing.
+     - medium
+     - The generator reports update and round length for 1, 2 and 3 lanes, and the plan states what
+       each buys. Two lanes are kept.
+     - Generator table in the design plan (section Schedule).
+   * - 8
+     - The skew between the ``clk`` and ``aclk`` pins has no budget. The upstream divider delays
+       ``aclk`` by 0.3 to 0.45 ns at the slow corner, so crossing paths repaired to a few tens of
+       picoseconds miss hold.
+     - medium
+     - The specification allows 0.5 ns of pin skew, added to the uncertainty of every path between
+       the clocks (0.75 ns setup, 0.55 ns hold) with its reason in the constraints.
+     - Sign-off timing in ``func`` at both corners (planned). Testbench runs with ``aclk`` delayed
+       by 0.3 and 0.5 ns.
+   * - 9
+     - An early SRAM clock of 0.6 to 1.0 ns does not meet the SRAMs' input hold. At 0.6 ns the slack
+       is -0.35 ns on data and mask and -0.27 ns on address at the slow corner, so about 680 pins need
+       hold cells in the channels.
+     - medium
+     - The SRAM branch is at least 1.1 ns early at the slow corner and 0.6 ns at the fast corner,
+       with the register tree's insertion planned at about 2.3 ns.
+     - SRAM clock offset check on the clock tree and final databases at both corners (planned).
+       Hold slack in the full sign-off run (planned).
+   * - 10
+     - The history cannot be ordered or assigned to cavities after a reset or a freeze in mid-update.
+       Every record field was binary32, a reset cleared the pointer and the freeze, and a freeze
+       between an update's two entries paired new states with old drive values.
+     - medium
+     - A record holds the six states, both drive values as sent, the cavity and a 25-bit update
+       count. A freeze applies between records. A ``clk`` reset leaves the ring frozen.
+     - Testbench ``+test=history``: freezes spread over every part of a slot, ``clk`` reset before a
+       dump, order and cavity checked from the records.
+   * - 11
+     - Asynchronous reset assertion can write an SRAM at a wrong address. The sequencer's flops clear
+       at once, and the SRAM input registers, which have no reset, capture a half-cleared address
+       while the write enable is still 1.
+     - high
+     - The reset synchronizer synchronizes assertion as well as release. The SRAM enables are
+       cleared one cycle before the rest of the logic is reset.
+     - Testbench ``+test=resets`` (reset at each cycle around a store burst).
+       ``make check-sram-inputs``.
+       Four-state reset simulation (planned).
+   * - 12
+     - A host state write acknowledged with OKAY can be overwritten by an update already begun,
+       because the next cavity's loads could overlap the current one's stores.
+     - high
+     - No overlap between cavities. The hold bit is sampled at the start of each update, and host
+       accesses are served after the update's stores, so the held cavity's next update is skipped.
+     - Testbench ``+test=host``: hold then write of the cavity being updated.
+   * - 13
+     - A ``clk`` reset during the stores leaves a torn covariance that can make the filter diverge
+       (``P22`` = 200 - 500,000 in the worked case).
+     - high
+     - Every hold bit resets to 1, so each cavity must be reloaded, states and covariance, before it
+       is released. A history record is written as an atomic two-entry burst that completes once
+       started.
+     - Testbench ``+test=resets``: no update with every hold set after the reset, and each stored
+       half old or new. Testbench ``+test=history``: ``clk`` reset before a dump.
+   * - 14
+     - The behaviour is undefined when the resonance controller stalls and its FIFO fills.
+     - medium
+     - The estimator never stalls for this port. When the FIFO is full the new pair is discarded, the
+       presented pair stays stable, and a counter counts the discards.
+     - Testbench ``+test=resonance``: ready held low over two rounds, 12 discards counted, the eight
+       waiting pairs delivered.
+
+A 2.3 ns clock insertion delay was also thought to use up the RF output budget
+(8.333 - 0.25 - 5.4 = 2.68 ns from the clock edge at the port), but the case does not hold, because
+the specification's port budgets count from the mean clock arrival at the block's registers, so
+insertion delay does not consume them as long as the port registers stay near that arrival, which
+sign-off's clocks check verifies after the clock tree is built.

@@ -1,0 +1,662 @@
+=======================
+kenmare-kf design plan
+=======================
+
+kenmare-kf is the cavity-field estimator and drive optimizer of an eight-cavity LLRF controller.
+For each cavity in turn it runs one update of an extended Kalman filter that tracks the field, the
+beam loading, the detuning and the half-bandwidth, and it turns the new estimate into a drive
+correction through a gain schedule looked up by half-bandwidth. The block ``kenmare_kf`` is a flat
+hard block on IHP SG13G2 with five kit SRAMs, closed at 120 MHz at the slow corner (1.08 V,
+125 C). It is built from two binary32 multiply-add lanes, a reciprocal unit and a 32-entry register
+file, stepped by a fixed schedule that a generator derives from the model.
+
+This plan is the specification of the block. Everything that is seen at its ports and registers is
+given in the interface specification. The Python model (``model/fp32.py``, ``model/kf_update.py``,
+``model/reference.py``) is the reference for every result bit, and the RTL must match it exactly.
+
+
+Estimator
+=========
+
+Model
+-----
+
+Each cavity has six states: the field ``V`` (``VI``, ``VQ``) and beam loading ``B`` (``BI``,
+``BQ``) in ADC counts, the detuning ``dw`` and the half-bandwidth ``wh`` in rad/s. With the forward
+drive ``F`` and the update interval ``T`` (register ``SAMPLE_T``) the field follows ::
+
+    V[k+1] = V[k] + T * ((-wh + j*dw) * V[k] + wh * (2*F - B[k]))
+
+while ``B``, ``dw`` and ``wh`` are random walks. The transition matrix is ``A = I + T*J``, where
+``J`` has only two non-zero rows (the Jacobian of the field equation), so prediction changes rows 0
+and 1 of the covariance ``P`` and adds the diagonal process noise ``Q0..Q5``. Probe I and probe Q
+measure ``VI`` and ``VQ`` directly. Because their noise (``R_I``, ``R_Q``) is uncorrelated they are
+applied one after the other as scalar corrections, so each needs one reciprocal and no matrix
+inverse. This is the sequential discrete Kalman filter of "A hardware-scalable LQG controller using
+a sequential discrete Kalman filter", Section 3.3.3. The drive correction is ``u = -K(bin) x`` for
+the I and Q components, with six gains for each.
+
+Order of operations
+-------------------
+
+Results are bit-exact, so the order of every operation is part of the specification. Every lane
+operation is ``r = (+-a*b) + (+-c)`` with the product and the sum each rounded once. A chain
+``c1*p1, c2*p2, ...`` means ``acc = c1*p1 + (-0)``, then ``acc = c2*p2 + acc``, and so on, with a
+minus sign on a term meaning that its product is negated. ``P`` is read as symmetric
+(``P10 = P01``), and only the upper triangle is stored. Primed values are predicted values.
+
+1. Forcing terms. ``fI_a = FI*2 - VI`` and ``fI = -(BI*1) + fI_a``, so ``fI = 2*FI - VI - BI``.
+   ``fQ`` is formed alike from ``FQ``, ``VQ`` and ``BQ``.
+2. Rows 0 and 1 of ``J P``, twelve chains for ``j = 0..5``::
+
+       M0j = chain  -wh*P0j, -dw*P1j, -wh*P2j, -VQ*P4j, +fI*P5j
+       M1j = chain  +dw*P0j, -wh*P1j, -wh*P3j, +VI*P4j, +fQ*P5j
+
+3. Rows 0 and 1 of ``A P``: ``Brj = T*Mrj + Prj``. For ``j >= 2`` these are already the predicted
+   ``P'0j`` and ``P'1j``.
+4. Process noise. ``Y00 = B00*1 + Q0``, ``Y11 = B11*1 + Q1`` and ``P'jj = Pjj*1 + Qj`` for
+   ``j = 2..5``. The other entries of rows 2 to 5 are unchanged.
+5. Entries 00, 01 and 11. For ``(r, s, base)`` = ``(0, 0, Y00)``, ``(1, 0, B01)`` and
+   ``(1, 1, Y11)``, with ``Bs`` the row ``s`` of ``A P`` (``Bs0``, ``Bs1``, ``P's2..P's5``):
+   ``a`` is the chain of the first three terms of row ``r`` of step 2 applied to ``Bs``, ``b`` the
+   chain of the last two, ``X = T*b + base`` and ``P'rs = T*a + X``.
+6. Field prediction, with ``aI = -(dw*VQ) + (-0)`` and ``aQ = dw*VI + (-0)``::
+
+       VI' = T*(wh*fI + aI) + VI
+       VQ' = T*(wh*fQ + aQ) + VQ
+
+   ``BI``, ``BQ``, ``dw`` and ``wh`` are unchanged, and every coefficient in steps 2 to 6 is a
+   prior value.
+7. Probe I. ``s_i = P'00*1 + R_I``, ``r_i = recip(s_i)``, ``e_i = ZI*1 - VI'`` and
+   ``g_i = r_i*e_i``. Every state is corrected as ``xj = P'0j*g_i + xj``. Then ``kj = P'0j*r_i``,
+   ``w = P'01*P'01``, ``ws = P'11*1 + R_Q`` and ``s_q = -(w*r_i) + ws``. The covariance becomes
+   ``P0j = -(k0*P0j) + P0j`` on row 0, ``P11 = -(w*r_i) + P11``, and ``Pij = -(ki*P0j) + Pij`` for
+   the other entries with ``1 <= i <= j``.
+8. Probe Q. ``r_q = recip(s_q)`` (the ``s_q`` of step 7, not recomputed), ``e_q = ZQ*1 - VQ``,
+   ``g_q = r_q*e_q``, ``xj = P1j*g_q + xj`` and ``kj = P1j*r_q``. Entries with ``i = 1`` or
+   ``j = 1`` become ``Pij = -(k1*Pij) + Pij``, the others ``Pij = -(ki*P1j) + Pij``. All values
+   here are those after step 7.
+9. Gain bin, from the posterior ``wh``. ``bin_offset = wh*1 - base``, ``bin_scaled = bin_offset*scale + (-0)``, and the bin
+   is ``bin_scaled`` floored and clamped to 0..127.
+10. Drive, from the posterior states. For each component the gains of words 0, 1 and 2 of the bin
+    are used in turn::
+
+        even = chain  -K0*VI, -K2*BI, -K4*dw
+        odd  = chain  -K1*VQ, -K3*BQ, -K5*wh
+        u    = even*1 + odd
+
+    The drive output is ``u`` converted to int18.
+11. Outputs. The posterior ``dw`` goes to the resonance controller, the six posterior states go to
+    the history, and the 27 posterior values (6 states, 21 covariance entries) are stored.
+
+The factors 1 and 2 are lane constants or aux operands, and ``T``, ``base``, ``scale``, the noise
+values and the gains are aux operands (see `Datapath`_). Counted by kind, one
+update is 199 lane operations, 27 loads, 8 noise loads, 4 sample conversions, 2 reciprocals,
+1 bin conversion, 3 gain fetches, 2 drive conversions, 1 detuning push, 6 history captures and
+27 stores.
+
+Folded T
+~~~~~~~~
+
+Forming ``T*J`` would need six coefficients, each used eight or nine times. With 6 states and
+21 covariance entries that is 33 live values, one more than the register file holds. The order
+above therefore accumulates ``J P`` with the prior states themselves as coefficients (``wh``,
+``dw``, ``VI``, ``VQ`` are already in the file) and applies ``T`` once per entry in steps 3, 5
+and 6. Only the forcing terms ``fI`` and ``fQ`` need entries of their own.
+
+Innovation fault
+~~~~~~~~~~~~~~~~
+
+The reciprocal of a value that is not a positive normal number (zero, negative, infinite or NaN)
+returns +0 and raises a fault. With ``r = +0`` the correction leaves finite states and covariance
+entries unchanged in value, and the other correction, the drive and the outputs still run. The fault
+of an update is the OR of its two reciprocal faults. It sets the cavity's sticky fault bit in
+``STATUS``.
+
+Update count
+~~~~~~~~~~~~
+
+The update count of an update is the number of updates performed before it since the last ``clk``
+reset (the first has count 0), 25 bits wide and wrapping. Held cavities are not counted.
+
+
+Arithmetic
+==========
+
+Binary32 rules
+--------------
+
+The model and the RTL use the same rules, and every result is bit-exact.
+
+- Inputs are flushed to zero. A subnormal input is replaced by a zero of the same sign.
+- Multiply returns ``round(a*b)`` and add returns ``round(x+y)``, both rounded to nearest even.
+- Tininess is detected after rounding. The exact result is rounded to 24 significant bits with an
+  unbounded exponent, and if the rounded magnitude is below 2^-126 the result is a zero with the
+  sign of the exact result. A value that rounds up to 2^-126 is returned as 2^-126.
+- An exact zero sum of non-zero operands is +0. ``(-0) + (-0) = -0`` and ``(+0) + (-0) = +0``. The
+  sign of a zero product is the XOR of the operand signs.
+- Overflow after rounding gives an infinity of the result's sign. Infinities propagate as usual
+  (``inf*x`` for finite non-zero ``x``, ``inf + x`` for finite ``x``).
+- Any NaN input, ``inf*0`` and ``inf - inf`` give exactly ``0x7FC00000``, the only NaN that the
+  block produces.
+
+A lane computes ``add(+-multiply(a, b), +-c)``. The sign flips are exact bit flips (a NaN still
+gives ``0x7FC00000``). A plain product uses ``c = -0.0``, because ``x + (-0) = x`` for every ``x``
+including both zeros, and a plain sum uses ``b = +1.0``.
+
+Reciprocal
+----------
+
+The reciprocal is defined by the following integer algorithm, which the model implements as
+written. ``x`` is the operand after flushing.
+
+::
+
+    if x is negative, zero, infinite or NaN:
+        result = +0 (0x00000000), fault = 1, stop
+    e = biased exponent (1..254), m = 23-bit fraction
+    X = (1 << 31) | (m << 8)                          # Q1.31, in [1, 2)
+    i = m >> 17                                       # seed index, 0..63
+    Y = floor(2^16 * 128 / (129 + 2*i) + 1/2) << 15   # 16-bit seed, Q1.31
+    repeat 2 times:
+        P = (X * Y) >> 31
+        E = (1 << 32) - P                             # 2 - X*Y
+        Y = (Y * E) >> 31
+    if Y >= 1 << 31:
+        exponent = 254 - e, fraction = 0
+    else:
+        fraction = Y[29:7], guard = Y[6], sticky = OR of Y[5:0]
+        fraction += guard & (sticky | fraction[0])    # nearest even
+        exponent = 253 - e, plus 1 if fraction carried out (fraction = 0)
+    if exponent <= 0:
+        result = +0, fault = 0                        # only for e >= 253
+    else:
+        result = (0, exponent, fraction), fault = 0
+
+The seed table holds 64 entries of 16 bits, computed exactly as
+``(2 * 2^16 * 128 + d) // (2 * d)`` with ``d = 129 + 2*i``. The RTL keeps every intermediate bit
+(``E`` needs 33 bits).
+
+Conversions
+-----------
+
+- int18 to binary32 is exact, because 18 bits fit the 24-bit significand. Zero gives +0.
+- binary32 to int18 (drive outputs) rounds to nearest even and saturates to -131072..131071.
+  Infinities saturate and NaN gives 0.
+- binary32 to gain bin floors toward minus infinity and clamps to 0..127. Zero, negative values
+  and NaN give 0, and +infinity gives 127.
+
+
+Units
+=====
+
+The lane count ``LANES`` (1 to 3, default 2) is the one sizing parameter. The register file has
+``2*LANES + 1`` read ports and ``LANES + 1`` write ports. Cell counts are the planned estimates
+before scan and repair, and are replaced by the first synthesis figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 44 12
+
+   * - Module
+     - Instance
+     - Contents
+     - Planned cells
+   * - ``kf_register_file``
+     - ``u_register_file``
+     - 32 x 32-bit flops, read and write ports, write-through, one clock gate per entry
+     - 7,500
+   * - ``kf_lane``
+     - ``u_lane[0]`` to ``u_lane[LANES-1]``
+     - operand registers, multiplier (radix-4 Booth, 2 stages), adder (3 stages)
+     - 4,500 each
+   * - ``kf_aux_select``
+     - ``u_aux_select[k]``
+     - aux operand source of lane k
+     - in the lanes
+   * - ``kf_reciprocal``
+     - ``u_reciprocal``
+     - seed table, two Newton steps on one multiplier
+     - 2,200
+   * - ``kf_sequencer``
+     - ``u_sequencer``
+     - slot and round control, schedule ROM (``u_schedule_rom``), host access
+     - 4,000
+   * - ``kf_sample_port``
+     - ``u_sample_port``
+     - RF capture, sample table, converters, drive registers, gain bin
+     - 2,800
+   * - ``kf_state_memory``
+     - ``u_state_memory``
+     - state SRAM with its input, capture and transport registers
+     - 600
+   * - ``kf_gain_memory``
+     - ``u_gain_memory``
+     - two gain SRAMs with their registers
+     - 900
+   * - ``kf_history``
+     - ``u_history``
+     - two history SRAMs, ring pointer, freeze and dump
+     - 1,400
+   * - ``kf_resonance_port``
+     - ``u_resonance_port``
+     - 8-entry detuning FIFO
+     - 700
+   * - ``kf_axil_slave``
+     - ``u_axil_slave``
+     - AXI4-Lite front end on ``aclk``
+     - 600
+   * - ``kf_control_registers``
+     - ``u_control_registers``
+     - registers, status and counters on ``clk``
+     - 1,200
+   * - ``kf_reset_sync``
+     - ``u_clk_reset_sync``, ``u_aclk_reset_sync``
+     - reset synchronizers of ``clk`` and ``aclk``
+     - with the wrappers
+   * - wrappers
+     -
+     - ``kf_sram_256x64``, ``kf_sram_512x64``, ``kf_clock_gate``, ``kf_reset_sync``
+     - 300
+   * - total
+     -
+     -
+     - about 31,000
+
+The multiplier and the reciprocal share the sub-modules ``kf_booth_rows`` and
+``kf_carry_save_tree``, and the adder uses ``kf_leading_zeros``. Synthesis flattens every module
+except ``kf_register_file``, which stays a separate instance through the routed netlist, so its cell
+area share and the worst setup slack of each of its ports can be reported at the slow corner.
+
+
+Datapath
+========
+
+Register file
+-------------
+
+The register file holds the active cavity's 6 states and 21 covariance entries and 5 temporaries.
+Entries have no reset. Reads are combinational from the address, with write-through, so a read of an
+entry that a write port writes in the same cycle returns the written data. If two write ports write
+one entry, the higher port index wins (the schedule never does this). Each entry is clocked through
+its own ``kf_clock_gate`` (``gen_entry[e].u_clock_gate``), enabled when any write port addresses it.
+
+==========================  ============================  ==============================================
+Port (two lanes)            Used by                       Carries
+==========================  ============================  ==============================================
+read 0, 1                   lane 0                        multiplicands ``a``, ``b``
+read 2, 3                   lane 1                        multiplicands ``a``, ``b``
+read 4 (shared)             lanes, units around them      addends ``c``, reciprocal operand, stores,
+                                                          drive and bin conversion, detuning, history
+write 0, 1                  lane 0, lane 1                results
+write 2                     loads                         state SRAM halves, reciprocal result,
+                                                          converted samples
+==========================  ============================  ==============================================
+
+Lanes
+-----
+
+A lane has six stages: R (operand selection into the operand registers), M1 and M2 (rounded
+product), A1 (alignment), A2 (addition and leading-zero count) and A3 (normalization and rounding
+into the result register). An operation issued in cycle ``t`` reads the register file in ``t``. Its
+result stands in the result register during ``t+6``, where any lane's R stage can take it through
+the bypass, and it is written to the file at the end of ``t+6``. A read of that entry in ``t+6``
+gets it by write-through, and from ``t+7`` it comes from the file. That is within the 10-cycle limit
+from operand read to write-back. A result issued without a destination is bypass-only and can be
+consumed in cycle ``t+6`` only. Accumulation chains keep their partial sums in flight this way.
+
+=========  =========================  =========================
+Code       Operand ``a``, ``b``       Addend ``c``
+=========  =========================  =========================
+0          own read port              shared read port
+1          aux source                 aux source
+2 + k      result of lane ``k``       result of lane ``k``
+7          +1.0 (``0x3F800000``)      -0.0 (``0x80000000``)
+other      +0.0                       +0.0
+=========  =========================  =========================
+
+Each lane has one aux source per cycle, chosen by a 4-bit code. At most one aux operand is used by a
+lane operation.
+
+====  ===========================  ====  ==================================
+Code  Aux source                   Code  Aux source
+====  ===========================  ====  ==================================
+0     +0.0                         7     gain I word, high half
+1     +1.0                         8     gain Q word, low half
+2     +2.0                         9     gain Q word, high half
+3     ``SAMPLE_T``                 10    state SRAM read, low half
+4     ``BIN_BASE``                 11    state SRAM read, high half
+5     ``BIN_SCALE``                12    converted sample
+6     gain I word, low half
+====  ===========================  ====  ==================================
+
+``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` reach the lanes straight from the control registers.
+
+Reciprocal and converters
+-------------------------
+
+``kf_reciprocal`` takes its operand from the shared read port in cycle ``t`` and returns the
+result and the fault pulse in cycle ``t+11``, when the result is written through write port
+``LANES``. It handles one operand at a time. A start in ``t+1`` to ``t+10`` is ignored, so the
+schedule never issues one there.
+
+``kf_int_to_float`` and ``kf_float_to_int`` are combinational and are registered by
+``kf_sample_port``. A conversion of a sample in cycle ``t`` is written to the file at the end of
+``t+1``. A drive or bin conversion loads its operand from the shared read port in ``t`` and holds the
+result from ``t+2``. The bin drives the gain SRAM address (``bin*4 + word``). The float-to-int path
+is about 3 ns deep at the slow corner, so it always follows a register.
+
+
+Schedule
+========
+
+The sequencer steps one ROM word per cycle through the update of a cavity. A word names, for every
+lane, the issue, operand selects, sign flips, read addresses, aux source and destination, and for
+the shared resources the shared read address, the load source and destination, the state and gain
+SRAM requests, the snapshot, the sample conversions, the reciprocal start, the drive load and send,
+the bin load, the detuning push, the history captures and commit, and the last step. Every control
+output comes from the microinstruction register or registers behind it.
+
+The ROM ``rtl/kf_schedule_rom.sv`` is generated by ``model/schedule.py`` from the operation order
+above, for each lane count, and is never edited. The generator is a list scheduler that allocates
+register entries, keeps to the port, bypass, memory and reciprocal timing, and replays the ROM
+against the model (``python3 model/schedule.py --check``). It fails if the peak of live entries
+exceeds 32, or if the two-lane update exceeds 420 cycles or the round 3,400 cycles.
+
+A cavity's slot is the update followed by its host access. The hold bit of the cavity is sampled in
+the first cycle of the slot, and a held cavity's slot runs for its full length with every operation
+masked. The next cavity's slot starts only after the host access, so updates of different cavities
+never overlap. A round is eight slots, cavities 0 to 7. ``ROUND_PERIOD`` sets the number of cycles
+between the starts of successive rounds (below the natural length, rounds run back to back), so
+that ``T`` is constant in operation.
+
+What each lane count buys is shown by the generator's table (``python3 model/schedule.py`` on the
+committed schedule). The update runs from its first state load to its drive output, and the slot
+adds two cycles for the host access.
+
+=====  =========  =========  ======  ====  =====  ============
+Lanes  Lane ops   ROM steps  Update  Slot  Round  Peak entries
+=====  =========  =========  ======  ====  =====  ============
+1      199        259        258     261   2,088  32
+2      199        208        207     210   1,680  30
+3      199        201        201     203   1,624  31
+=====  =========  =========  ======  ====  =====  ============
+
+The second lane shortens the round by 20% (2,088 to 1,680 cycles), and the third by 3% more,
+because the update is bound by its dependency chain and its 27 serial loads rather than by issue
+slots. With unlimited lanes the dependency chain alone is 137 cycles. Two lanes are therefore
+kept. At 120 MHz a round of 1,680 cycles updates every cavity at 71 kHz, against the required
+35 kHz (3,400 cycles). The testbench's workload run measures the update and round lengths at the
+ports (figures ``update_cycles`` and ``round_cycles``, goals 420 and 3,400).
+
+
+Memories
+========
+
+======================================  ==================================  ==========================================
+Instance (macro inside is ``u_macro``)  Macro                               Contents
+======================================  ==================================  ==========================================
+``u_state_memory.u_sram``               RM_IHPSG13_1P_256x64_c2_bm_bist     32 words a cavity (states, covariance,
+                                                                            noise, spare)
+``u_gain_memory.u_sram_i``              RM_IHPSG13_1P_512x64_c2_bm_bist     128 bins of 4 words, gains of the I drive
+``u_gain_memory.u_sram_q``              RM_IHPSG13_1P_512x64_c2_bm_bist     128 bins of 4 words, gains of the Q drive
+``u_history.u_sram[0]``                 RM_IHPSG13_1P_256x64_c2_bm_bist     bits 63:0 of 256 history entries
+``u_history.u_sram[1]``                 RM_IHPSG13_1P_256x64_c2_bm_bist     bits 127:64 of 256 history entries
+======================================  ==================================  ==========================================
+
+The word layouts of the state and gain memories and of the history record are given in the
+interface specification (sections Memory windows and History), because the host reads and writes
+them. The wrappers ``kf_sram_256x64`` and ``kf_sram_512x64`` tie the BIST inputs inactive, tie
+``A_DLY`` to 1 and use ``A_BM`` as a bit mask for 32-bit writes.
+
+Read pipeline
+-------------
+
+A request in cycle ``t`` loads the SRAM input registers at the end of ``t``. The macro is clocked at
+the end of ``t+1`` (on the early branch of the clock tree), the capture flops at its pins load at
+the end of ``t+2``, and the transport register at the end of ``t+3``, so the data can be used in
+``t+4``. The transport register then holds until the data of the next read replaces it, and a write
+never changes it. A read in ``t+1`` of a word written in ``t`` returns the new data.
+
+The SRAM input registers (address, data, mask, enables) have no reset pin. Their enables load
+``request & early_reset_n``, so they are cleared one cycle before the rest of the logic is reset,
+and a request accepted at the edge before that still completes inside the macro. This keeps every
+macro input still inside the macro's setup and hold window when ``rst_n`` falls.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  ==========  ======================================================  =============================
+Clock      Period      Source                                                  Registers
+=========  ==========  ======================================================  =============================
+``clk``    8.333 ns    port ``clk``                                            everything but the front end
+``aclk``   16.666 ns   port ``aclk``, ``clk`` divided by two upstream          AXI4-Lite front end
+=========  ==========  ======================================================  =============================
+
+Every rising edge of ``aclk`` coincides with a rising edge of ``clk``. The two clocks are timed
+together as related clocks, so a path between them is single-cycle at 8.333 ns, and there is no
+synchronizer between them. The upstream divider can put the ``aclk`` pin up to 0.5 ns before or
+after the ``clk`` pin. The functional constraints add this skew to the clock uncertainty of every
+path between the clocks, so those paths see 0.75 ns for setup and 0.55 ns for hold. Requests from
+``aclk`` to ``clk`` are toggles, accepted once, with their payload held until the response. Every
+signal from ``clk`` to ``aclk`` is held until the next request, so it is stable across any ``aclk``
+edge.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset port (``rst_n`` for ``clk``, ``aresetn`` for
+``aclk``). ``kf_reset_sync`` synchronizes both the assertion and the release. The port passes
+through ``reset_meta`` and ``reset_sync`` to ``early_reset_n`` two cycles later, and through
+``reset_delay`` to ``reset_n`` one cycle after that. The SRAM enables are cleared by
+``early_reset_n``, and every other flop with a reset uses ``reset_n`` on its asynchronous reset
+pin. In ``scan_mode`` both outputs follow the port. Because assertion is synchronized, the clock
+must run while the port is low, for at least four cycles.
+
+Each domain's reset state reaches the other as a registered signal (``clk_reset`` and
+``aclk_reset``), and the registers that feed the other domain are reset synchronously, so no
+half-cleared word crosses. A reset of ``clk`` alone stops the estimator, returns the control
+registers to their defaults, sets every hold bit to 1, freezes the history ring and quiets every
+``clk`` output, while the SRAM contents are kept. A history record that has started is completed.
+Because a reset in the middle of the stores can leave a cavity's covariance torn, each cavity must
+be reloaded before its hold bit is cleared. A reset of ``aclk`` alone resets the front end while
+the estimator runs on. The outcomes at the ports are given in the interface specification.
+
+Modes
+-----
+
+======  ==========================================  ====================================================
+Mode    Held                                        Timed
+======  ==========================================  ====================================================
+func    ``scan_en`` = 0, ``scan_mode`` = 0          ``clk`` 8.333 ns, ``aclk`` 16.666 ns, port budgets
+shift   ``scan_mode`` = 1, ``rst_n`` = ``aresetn``  both clocks at 40 ns from the tester, every port
+        = 1                                         including ``scan_en`` at 50% of the period
+======  ==========================================  ====================================================
+
+Scan is full. Every flop becomes a scan flop, stitched by the flow into eight chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 6 are on ``clk`` and chain 7 on ``aclk``, so
+no chain crosses a domain. The RTL declares the scan ports and ties ``scan_out`` low. Clock gates
+are ``sg13g2_slgcp_1`` behind ``kf_clock_gate`` (instance ``u_cell``), with ``SCE`` on
+``scan_en``. The gate samples its enable while the clock is low, so the enable must meet setup to
+the rising edge at the gate. ``scan_mode`` routes the reset ports past the synchronizers. The flow
+reads the functional constraints with ``scan_en`` and ``scan_mode`` left free, so the shift paths
+also get hold repair.
+
+
+Timing
+======
+
+Port budgets
+------------
+
+The budgets are the specification's external delays. They count from the mean clock arrival at the
+block's registers (sign-off's ``at_mean_arrival``), so the clock insertion delay does not consume
+them. The registers on port paths must therefore stay near the mean arrival, which sign-off's
+clocks check measures after the clock tree is built. What is left inside is the period less the
+budget and the 0.25 ns setup uncertainty.
+
+=====================  ======  ==============  ============  =============================================
+Interface              Clock   Budget          Left inside   Registers
+=====================  ======  ==============  ============  =============================================
+RF samples (in)        clk     5.4 ns          2.68 ns       capture flops at the west pins, no logic
+RF drive (out)         clk     5.4 ns          2.68 ns       output flops at the west pins
+Resonance controller   clk     3.7 ns          4.38 ns       FIFO head flops, ``rc_ready`` into the FIFO
+AXI4-Stream            clk     3.3 ns          4.78 ns       stream flops, ``m_axis_tready`` into control
+AXI4-Lite              aclk    8.3 ns          8.12 ns       front-end flops
+Scan, func             own     50% of period   3.92 ns       ``scan_*`` of the ``clk`` chains
+                                               (clk)
+Scan, shift            both    20 ns (50%)     19.75 ns      every port
+=====================  ======  ==============  ============  =============================================
+
+At the slow corner a flop's clock-to-output is about 0.4 ns and a port buffer and its wire about
+0.5 ns more, so the RF output flops keep about 1.7 ns of the 2.68 ns, provided they stand at the
+pins. The 65% budget leaves no room for logic on either side, so conversion always happens a stage
+inward. Each port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The reset ports are bounded
+to one ``clk`` period to the first synchronizer flop, with no hold check.
+
+Internal paths
+--------------
+
+A lane stage has about 7.9 ns (the period less uncertainty and flop overhead). The planned stage
+depths are 4.5 to 6.5 ns, and the register file read path, address flop to operand register, about
+4.9 ns. Paths between ``clk`` and ``aclk`` have 8.333 - 0.75 = 7.58 ns.
+
+SRAM paths
+----------
+
+At the slow corner the 512x64 macro's clock-to-output is 6.4 to 6.7 ns and the 256x64 macro's about
+5.2 ns, of the 8.333 ns period. Their input hold times are up to 1.07 ns on data and mask and
+0.99 ns on address. Both are handled by clocking the macros early on a branch of their own.
+
+- Hold. The input registers are on the normal tree, so their data changes one clock-to-output after
+  the register edge. With the macro clock 0.6 ns ahead of the registers the slack is -0.35 ns on
+  data and mask and -0.27 ns on address, which would need hold cells on about 680 macro pins in the
+  channels. At 1.1 ns ahead the same paths have about +0.15 ns and +0.23 ns. At the fast corner the
+  hold times are about half as large, so 0.6 ns ahead is enough there.
+- Read. The macro's output starts 1.1 ns before the register edge, so a 6.7 ns access reaches the
+  capture flops about 5.6 ns after the register edge, and with the 5% late derate about 5.9 ns. That
+  leaves about 2 ns of the 8.08 ns for the wire from the pin and setup, so the capture flops must
+  stand within tens of micrometres of the macro pins. A full cycle of transport then carries the
+  data across the block.
+- Setup at the macro inputs. The input path has 8.333 - 1.1 - 0.25 = 6.98 ns less the macro's
+  setup time (up to about 1 ns on the enables), which leaves wide margin for the placement of the
+  input registers.
+
+The SRAM branch must therefore be at least 1.1 ns early at the slow corner and at least 0.6 ns at the
+fast corner. The register tree's insertion delay is planned at about 2.3 ns at the slow corner, and
+the ``clk`` and ``aclk`` trees are balanced to within 0.3 ns.
+
+
+Floorplan
+=========
+
+Die size
+--------
+
+The core is sized from the first synthesis at 53% utilization, counting standard cells and macros
+as OpenROAD's floorplan and sign-off do, at an aspect ratio of 1.4:1. ``flow/floorplan.tcl``
+derives it from the netlist it reads. Until the first synthesis of the whole design, the plan is:
+
+=================================================  ==================
+Item                                               Planned
+=================================================  ==================
+standard cells                                     about 530,000 um2
+SRAMs (3 x 784.48 x 118.78 + 2 x 784.48 x 191.34)  579,746 um2
+core at 53%                                        2.09 mm2
+core at 1.4:1, width x height                      1,712 x 1,225 um
+die, with 20 um margin on whole sites and rows     1,752 x 1,270 um
+=================================================  ==================
+
+SRAM column
+-----------
+
+The SRAMs are 784.48 um wide strips that block Metal1 to Metal4 and carry every signal pin on one
+long edge. They stand in one column flush with the east edge of the core, so no logic path has to
+cross a macro. From north to south:
+
+===================  ===========  ===========  ==================================================
+SRAM                 Orientation  Pins face    Channel
+===================  ===========  ===========  ==================================================
+gain I               R0           south        shared with gain Q, 2 x 40 um
+gain Q               MX           north        shared with gain I
+state                MX           north        own, 40 um, under the back edge of gain Q
+history 0            R0           south        shared with history 1, 2 x 40 um
+history 1            MX           north        shared with history 0, at the south edge of the core
+===================  ===========  ===========  ==================================================
+
+Each channel depth is rounded up to whole rows (3.78 um), so a pin edge lies on a row boundary.
+The strip between the back edges of the state and history 0 memories is blocked. The column is
+739 um of macros, 83 + 83 + 42 um of channels and the halos, about 960 um of the 1,225 um core
+height. Placement density is capped at 50% in the channels and in their mouths (80 um west of the
+column), so the SRAM buses can leave westward. The SRAMs keep a 4 um halo.
+
+West of the column the logic region is about 928 x 1,225 um, and about 784 x 265 um lie above the
+column. 530,000 um2 of cells in these 1.34 mm2 give a local density near 40%, which leaves room for
+the register file's read muxes and write buses. The register file sits at the centre of the logic
+region with a lane on each side, the reciprocal and sequencer beside them. The sample port lies
+along the west edge, the resonance port under its pins on the north edge, the AXI4-Lite front end
+and control registers in the south-west, and the history readout and stream registers by the south
+edge near the history memories.
+
+Pins
+----
+
+``flow/pins.tcl`` places the 362 pins by query, each interface as one group.
+
+=====  =====  ======  =======  ===========================================================================
+Edge   Pins   Layer   Pitch    Groups, in order
+=====  =====  ======  =======  ===========================================================================
+west   116    Metal3  3.36 um  RF inputs, then 20 um apart the RF outputs, centred on the core height
+north  37     Metal2  3.84 um  resonance controller, centred over the logic region
+south  209    Metal2  2.88 um  AXI4-Lite channels from the south-west corner, clocks, resets and scan,
+                               AXI4-Stream ending at the mouth of the history channel
+=====  =====  ======  =======  ===========================================================================
+
+The south edge west of the column is about 928 um long and the south groups need about 740 um with
+their gaps. Signals are routed on Metal2 to Metal5.
+
+Power grid
+----------
+
+=================  ===========  ============  ===========  ==============================================
+Layer              Direction    Width         Pitch        Role
+=================  ===========  ============  ===========  ==============================================
+Metal1             horizontal   0.44 um       row          rails on the standard cell rows
+Metal5             horizontal   2.0 um        100.8 um     straps across the core
+Metal5 (SRAMs)     horizontal   2.0 um        18.9 um      straps over each SRAM's Metal4 supply pins
+TopMetal1          vertical     2.2 um        75.6 um      straps, the block's supply pins
+=================  ===========  ============  ===========  ==============================================
+
+The SRAM strap pitch is under 38 um, so every ``VDD!`` segment of a macro (the shortest is 38.8 um)
+meets a strap. TopMetal2 is left to the chip, which is assumed to feed the block where its
+TopMetal2 straps cross the TopMetal1 pins. The static drop on each rail must stay within 3% of the
+supply. That figure is the block's own share, and the chip adds the drop of its own grid. The
+planned drop is well under 1%, and sign-off's ir check measures it at the power of the testbench's
+workload run.
+
+
+Checks
+======
+
+================================================  ==================================================
+Check                                             Command
+================================================  ==================================================
+arithmetic and reference model                    ``python3 model/test_fp32.py``,
+                                                  ``python3 model/test_reference.py``
+schedule replay, peak entries, update and round   ``python3 model/schedule.py --check``
+arithmetic units against the model                ``tests/unit/run``
+top-level testbench                               sign-off's bench check, runs ``workload``,
+                                                  ``resets``, ``host``, ``history``, ``resonance``,
+                                                  ``numeric``
+no asynchronous reset on SRAM input registers     ``make check-sram-inputs``
+floorplan, pins, macros, scan chains, layers      ``make check-floorplan``
+constraints and taps on the placed design         ``make test-early``
+SRAM clock offset at both corners                 planned
+scan shift through every chain                    planned
+four-state reset simulation                       planned
+register file area share and port slack           planned
+================================================  ==================================================
