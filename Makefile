@@ -1,0 +1,114 @@
+# kenmare_kf build
+
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+SIGNOFF_CONFIG := signoff/kenmare_kf.toml
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS := lock,design,bench,mutants
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK_PS SYNTH_KEEP_MODULES \
+  DONT_USE_CELLS TIEHI_CELL TIELO_CELL
+
+.PHONY: FORCE synth test signoff model views \
+  test-model test-schedule test-unit test-function test-flow test-early check-floorplan check-sram-inputs
+
+# Content stamps
+# A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
+# changes, so make rebuilds a stage when its inputs differ in content, never for a newer date alone.
+# Call as $(call content_stamp,STAMP,FILES,SETTINGS) in the recipe of a FORCE target.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,\
+	  $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_CLOCK_PS) $(SYNTH_KEEP_MODULES) $(DONT_USE_CELLS) \
+	  $(TIEHI_CELL) $(TIELO_CELL))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(DESIGN_NAME) (log in $(SYNTH_DIR)/synth.log)"
+	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@cat $(SYNTH_DIR)/cells.txt
+
+# Layout stages
+include flow/layout.mk
+
+FLOORPLAN_ODB := $(LAYOUT_DIR)/1_1_floorplan.odb
+PLACE_ODB := $(LAYOUT_DIR)/2_2_stitched.odb
+FINAL_ODB := $(LAYOUT_DIR)/5_final.odb
+FINAL_NETLIST := $(LAYOUT_DIR)/5_final.v
+CHECK_ENV = $(LAYOUT_ENV) LAYOUT_DIR=build/checks/floorplan FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER)
+
+# Project checks
+check-sram-inputs: $(SYNTH_NETLIST)
+	@echo "== SRAM input registers in the synthesized netlist"
+	NETLIST=$(SYNTH_NETLIST) LIBERTY="$(LIBS_SLOW)" sta -no_init -no_splash -exit scripts/check_sram_inputs.tcl
+
+check-floorplan: $(PLACE_ODB) $(FLOORPLAN_ODB)
+	@echo "== floorplan and scan targets on the placed database"
+	env $(CHECK_ENV) ODB=$(PLACE_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Tests
+test: test-model test-schedule test-unit test-function test-flow
+
+test-model:
+	@echo "== model tests"
+	python3 model/kf_update.py
+	python3 model/test_fp32.py
+	python3 model/test_reference.py
+
+test-schedule:
+	@echo "== schedule checks"
+	python3 model/schedule.py --check
+
+test-unit:
+	@echo "== unit benches"
+	tests/unit/run
+
+test-function:
+	@echo "== sign-off checks on the RTL: $(FUNCTION_CHECKS)"
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+test-flow: place-check check-sram-inputs check-floorplan test-early
+
+test-early: $(PLACE_ODB)
+	@echo "== early sign-off on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# Hand-off views
+views: $(VIEW_FILES)
+	@test -n "$(VIEW_FILES)" || { echo "views: flow/layout.mk names no view files"; exit 1; }
+	@ls -l $(VIEW_FILES)
+
+# Model outputs
+# Regenerate what the reference model writes into the repository: vectors and the schedule ROM.
+model:
+	python3 model/vectors.py --unit
+	python3 model/vectors.py
+	python3 model/schedule.py --write
+	python3 model/schedule.py --check
+
+# Sign-off
+# Run the command and every project check, and fail at the end if any of them failed.
+signoff: views $(SYNTH_NETLIST) $(FINAL_ODB)
+	@status=0; \
+	echo "== sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/kenmare_kf || status=1; \
+	echo "== SRAM input registers in the final netlist"; \
+	NETLIST=$(FINAL_NETLIST) LIBERTY="$(LIBS_SLOW)" sta -no_init -no_splash -exit scripts/check_sram_inputs.tcl || status=1; \
+	echo "== floorplan and scan targets on the final database"; \
+	env $(CHECK_ENV) ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status

@@ -1,0 +1,335 @@
+# Floorplan and scan target check
+
+source flow/lib/common.tcl
+
+set failures 0
+proc problem {message} {
+    global failures
+    incr failures
+    puts "FAIL: $message"
+}
+
+proc area_of {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Check the settings
+# Signals stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {$::env($variable) ni $signal_layers} {
+        problem "$variable is $::env($variable), outside Metal1 to Metal5"
+    }
+}
+if {$::env(TOP_SUPPLY_LAYER) ne "TopMetal1"} {
+    problem "TOP_SUPPLY_LAYER is $::env(TOP_SUPPLY_LAYER), not TopMetal1"
+}
+puts "check_floorplan: routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply up to $::env(TOP_SUPPLY_LAYER)"
+
+# Open the placed database
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check_floorplan: [llength [$block getInsts]] instances in $::env(ODB)"
+
+# Check utilization and outline at the floorplan
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan [[$floorplan_db getChip] getBlock]
+set floorplan_core [$floorplan getCoreArea]
+set core_width [microns [$floorplan_core dx]]
+set core_height [microns [$floorplan_core dy]]
+set used 0.0
+foreach inst [$floorplan getInsts] {
+    set used [expr {$used + [area_of [$inst getMaster]]}]
+}
+set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+set aspect [expr {$core_width / $core_height}]
+puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%% at the floorplan" \
+    $core_width $core_height $aspect $utilization]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 2.0} {
+    problem [format "utilization %.1f%% is not within 2 points of %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
+if {abs($aspect / $::env(CORE_ASPECT_RATIO) - 1.0) > 0.02} {
+    problem [format "aspect ratio %.3f is not within 2%% of %s" $aspect $::env(CORE_ASPECT_RATIO)]
+}
+set floorplan_die [$floorplan getDieArea]
+if {[$die ll] ne [$floorplan_die ll] || [$die ur] ne [$floorplan_die ur] ||
+    [$core ll] ne [$floorplan_core ll] || [$core ur] ne [$floorplan_core ur]} {
+    problem "die or core differs from the floorplan"
+}
+
+# Check the SRAMs
+if {[catch {check_macros} message]} {
+    problem $message
+}
+
+# Check the keep-outs in front of each SRAM's pin edge
+# Each channel must carry a placement blockage that limits the cells in it to CHANNEL_DENSITY percent.
+set depth [dbu $::env(CHANNEL_DEPTH)]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    set edge_y [expr {$side eq "north" ? [$box yMax] : [$box yMin]}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax] &&
+            [$area yMin] <= $edge_y && [$area yMax] >= $edge_y &&
+            [$area getDY] >= $depth && [$blockage getMaxDensity] <= $::env(CHANNEL_DENSITY)} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        problem "no keep-out of $::env(CHANNEL_DEPTH) um at $::env(CHANNEL_DENSITY)% in front of [$inst getName]"
+    }
+}
+
+# Check pin edges and layers
+proc expected_edge {name} {
+    switch -glob $name {
+        rf_* {return west}
+        rc_* {return north}
+        s_axil_* - m_axis_* - scan_* - clk - aclk - rst_n - aresetn {return south}
+        default {return unknown}
+    }
+}
+
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] left bottom right top
+set counts [dict create west 0 north 0 south 0 east 0]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $::env(TOP_SUPPLY_LAYER)} {
+                    problem "supply pin $name has a shape on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set wanted [expected_edge $name]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+        problem "port $name has no pin"
+        continue
+    }
+    foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $signal_layers} {
+                problem "port $name is on $layer"
+            }
+            set edge none
+            if {[$box xMin] <= $left} {
+                set edge west
+            } elseif {[$box xMax] >= $right} {
+                set edge east
+            } elseif {[$box yMin] <= $bottom} {
+                set edge south
+            } elseif {[$box yMax] >= $top} {
+                set edge north
+            }
+            if {$edge ne $wanted} {
+                problem "port $name is on the $edge edge, not $wanted"
+            }
+            if {[dict exists $counts $edge]} {
+                dict incr counts $edge
+            }
+        }
+    }
+}
+puts "check_floorplan: pins [join [lmap {edge count} $counts {string cat $edge " " $count}] {, }]"
+
+# Check the supply grid layers
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$wire getTechLayer]
+            }
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+                problem "supply net [$net getName] has a wire on TopMetal2"
+                break
+            }
+        }
+    }
+}
+
+# Trace the scan chains
+# A chain runs from scan_in[i] through the SCD pins of scan flops to scan_out[i]. Buffers and delay cells
+# that repair puts on the way are followed. The last SCAN_CHAINS_ACLK chains are the aclk chains, as the
+# constraints time their ports on aclk.
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[is_buffer $inst]} {
+            set next [[output_iterm $inst] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[scan_loads $next]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    return $found
+}
+
+# Find the clock port that reaches a pin through buffers and clock gates
+proc clock_source {net} {
+    global clock_of_net
+    if {[info exists clock_of_net($net)]} {
+        return $clock_of_net($net)
+    }
+    set source unknown
+    foreach bterm [$net getBTerms] {
+        set source [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK} && [$input getNet] ne "NULL"} {
+                set source [clock_source [$input getNet]]
+            }
+        }
+    }
+    set clock_of_net($net) $source
+    return $source
+}
+
+set chains [dict create]
+set on_chain [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\\?\[([0-9]+)\\?\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set end none
+    set last ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set end "[llength $loads] scan loads"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            set end $target
+            break
+        }
+        if {[dict exists $on_chain [$target getName]]} {
+            set end "a loop at [$target getName]"
+            break
+        }
+        dict set on_chain [$target getName] $index
+        incr length
+        set last [$target getName]
+        set clock_net [[$target findITerm CLK] getNet]
+        set domain [expr {$clock_net eq "NULL" ? "none" : [clock_source $clock_net]}]
+        if {$domain ni $domains} {
+            lappend domains $domain
+        }
+        set net [[$target findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set end "an unconnected Q"
+            break
+        }
+    }
+    dict set chains $index [list $length $domains $end $last]
+    puts "check_floorplan: chain $index has $length flops on [join $domains {, }], ends at $end"
+    if {![regexp "^scan_out\\\\?\\\[$index\\\\?\\\]\$" $end]} {
+        problem "chain $index ends at $end, not scan_out\[$index\]"
+    }
+    set wanted_clock [expr {$index >= $::env(SCAN_CHAINS) - $::env(SCAN_CHAINS_ACLK) ? "aclk" : "clk"}]
+    if {$domains ne $wanted_clock} {
+        problem "chain $index is on $domains, not on $wanted_clock alone"
+    }
+    if {[string match *reset_meta* $last]} {
+        problem "chain $index ends on the synchronizer stage $last"
+    }
+}
+
+# Check the chain counts
+set clk_chains 0
+set aclk_chains 0
+dict for {index chain} $chains {
+    lassign $chain length domains
+    if {$length == 0} {
+        continue
+    }
+    if {$domains eq "clk"} {
+        incr clk_chains
+    } elseif {$domains eq "aclk"} {
+        incr aclk_chains
+    }
+}
+set wanted_aclk $::env(SCAN_CHAINS_ACLK)
+set wanted_clk [expr {$::env(SCAN_CHAINS) - $wanted_aclk}]
+puts "check_floorplan: $clk_chains chains on clk, $aclk_chains on aclk"
+if {$clk_chains != $wanted_clk || $aclk_chains != $wanted_aclk} {
+    problem "wanted $wanted_clk chains on clk and $wanted_aclk on aclk"
+}
+
+set missing 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![dict exists $on_chain [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+        && ![string match sg13g2_*lgcp* [$master getName]]} {
+        incr missing
+        if {$missing <= 5} {
+            puts "  not on a chain: [$inst getName] ([$master getName])"
+        }
+    }
+}
+if {$missing > 0} {
+    problem "$missing flops are on no chain"
+}
+
+# Report
+if {$failures > 0} {
+    puts "check_floorplan: FAIL ($failures problems)"
+    exit 1
+}
+puts "check_floorplan: PASS"
