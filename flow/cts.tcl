@@ -1,0 +1,178 @@
+# Clock tree
+
+source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib clocks.tcl]
+
+load_stage 2_place
+set block [ord::get_db_block]
+set_dont_use $::env(LAYOUT_DONT_USE)
+set macros [sram_instances]
+
+# Take the SRAM clock pins off the register tree; they get a branch of their own below
+set sram_pins {}
+dict for {role inst} $macros {
+  set iterm [$inst findITerm A_CLK]
+  lappend sram_pins $role $iterm
+  $iterm disconnect
+}
+
+# Build the clk and aclk register trees. IHP's Liberty limits every net to 8 loads, the tree too,
+# so clusters hold at most 8 sinks.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+
+# Place a buffer at a point and drive it from a net; returns the buffer's output net
+proc add_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Drive a net along a Manhattan path with repeaters no further apart than the given step
+proc buffer_path {prefix input points step} {
+  set net $input
+  set index 0
+  lassign [lindex $points 0] x y
+  foreach point [lrange $points 1 end] {
+    lassign $point to_x to_y
+    set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    if {$length == 0} {
+      continue
+    }
+    set pieces [expr {max(1, int(ceil($length / $step)))}]
+    for {set k 1} {$k <= $pieces} {incr k} {
+      set px [expr {$x + ($to_x - $x) * $k / double($pieces)}]
+      set py [expr {$y + ($to_y - $y) * $k / double($pieces)}]
+      set net [add_buffer ${prefix}_$index sg13g2_buf_8 $px $py $net]
+      incr index
+    }
+    set x $to_x
+    set y $to_y
+  }
+  return $net
+}
+
+# Branch the SRAM clock off the port: a spine up the west side of the SRAM column with one tap
+# per channel, and a leaf buffer at the clock pins in each channel.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [microns [$port_box xCenter]]
+set core [$block getCoreArea]
+set port_y [expr {[microns [$core yMin]] + 2.0}]
+set spine_x [expr {[microns [[[dict get $macros gain_i] getBBox] xMin]] - 10.0}]
+set channels [dict create \
+  history [list history_0 history_1] state [list state] gain [list gain_i gain_q]]
+set step 200.0
+set net [$port getNet]
+set previous [list $port_x $port_y]
+foreach channel {history state gain} {
+  set roles [dict get $channels $channel]
+  set pins {}
+  set ys {}
+  foreach role $roles {
+    set iterm [dict get $sram_pins $role]
+    lappend pins $iterm
+    lassign [$iterm getAvgXY] - px py
+    lappend ys [microns $py]
+  }
+  set pin_x [microns [lindex [[lindex $pins 0] getAvgXY] 1]]
+  set channel_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set tap [list $spine_x $channel_y]
+  set corner [list $spine_x [lindex $previous 1]]
+  set net [buffer_path sram_clock_$channel $net [list $previous $corner $tap] $step]
+  set leaf [buffer_path sram_clock_${channel}_leaf $net [list $tap [list $pin_x $channel_y]] $step]
+  foreach iterm $pins {
+    $iterm connect $leaf
+  }
+  set previous $tap
+}
+
+# Delay the register tree at its root until it lags the SRAMs by the lead at both corners,
+# and delay whichever of clk and aclk is earlier until the two are within 0.3 ns
+proc delay_root {port name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  set box [$bterm getBBox]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $loads \
+    -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name $name -net_name ${name}_net \
+    -location [list [microns [$box xCenter]] [expr {[microns [$box yMax]] + 8.0}]]
+}
+
+lassign $::env(SRAM_CLOCK_LEAD) lead_slow lead_fast
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set added 0
+while {1} {
+  set clk_slow [register_arrival clk slow]
+  set clk_fast [register_arrival clk fast]
+  set aclk_slow [register_arrival aclk slow]
+  set aclk_fast [register_arrival aclk fast]
+  set short_slow [expr {$lead_slow + 0.05 - ($clk_slow - [sram_arrival slow])}]
+  set short_fast [expr {$lead_fast + 0.05 - ($clk_fast - [sram_arrival fast])}]
+  layout_log [format "clk %.3f/%.3f ns, aclk %.3f/%.3f ns, SRAM lead short by %.3f/%.3f ns (slow/fast)" \
+    $clk_slow $clk_fast $aclk_slow $aclk_fast $short_slow $short_fast]
+  if {$added >= 16} {
+    fail "clock roots still need delay after $added delay cells"
+  }
+  if {$short_slow > 0 || $short_fast > 0} {
+    delay_root clk clock_delay_clk_$added
+  } elseif {$clk_slow - $aclk_slow > 0.2 || $clk_fast - $aclk_fast > 0.2} {
+    delay_root aclk clock_delay_aclk_$added
+  } elseif {$aclk_slow - $clk_slow > 0.2 || $aclk_fast - $clk_fast > 0.2} {
+    delay_root clk clock_delay_clk_$added
+  } else {
+    break
+  }
+  incr added
+  estimate_parasitics -placement
+}
+layout_log "$added delay cells at the clock roots"
+read_constraints
+
+# Legalize the tree and repair with the tree's latencies
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name [report_file cts.check_placement.rpt]
+check_macros
+check_supply_pins
+estimate_parasitics -placement
+
+# Check the lead, the balance and the fanout of the finished tree
+set problems [clock_report [report_file cts.clocks.rpt]]
+puts [exec cat [report_file cts.clocks.rpt]]
+write_report cts.timing.rpt {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+  report_clock_skew
+  report_tns -max
+  report_tns -min
+}
+layout_log [format "setup slack %.3f ns, hold slack %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+if {[llength $problems] > 0} {
+  fail "clock tree: [join $problems {; }]"
+}
+save_stage 3_cts

@@ -1,0 +1,92 @@
+# Layout stages
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs
+
+# Floorplan
+CORE_MARGIN ?= 20
+# Depth of the routing channel in front of one SRAM pin edge; two facing edges share twice this
+CHANNEL_DEPTH ?= 40
+# Placement density allowed in the SRAM channels and their mouths, in percent
+CHANNEL_DENSITY ?= 50
+MACRO_HALO ?= 4
+
+# Scan
+# Ports whose first flop is a synchronizer stage, which no chain may end on
+SCAN_ASYNC_PORTS ?= rst_n aresetn
+
+# Placement
+PLACE_DENSITY ?= 0.62
+PLACE_PAD ?= 0
+LAYOUT_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# Clock tree
+CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 100
+# Lead of the SRAM clock branch over the register clocks, in ns, at the slow and the fast corner
+SRAM_CLOCK_LEAD ?= 1.1 0.6
+
+# Routing and finish
+FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST \
+  FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
+  CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_DEPTH CHANNEL_DENSITY MACRO_HALO \
+  SRAM_SMALL SRAM_LARGE SCAN_CHAINS SCAN_CHAINS_ACLK SCAN_ASYNC_PORTS \
+  PLACE_DENSITY PLACE_PAD LAYOUT_DONT_USE \
+  CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD \
+  FILL_CELLS SC_GDS MACRO_GDS
+LAYOUT_ENV = $(foreach name,$(LAYOUT_EXPORTS),$(name)='$($(name))')
+LAYOUT_SCRIPTS = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/picture.tcl $(FLOW_SDC) $(FUNC_SDC)
+LAYOUT_SETTINGS = $(foreach name,$(LAYOUT_EXPORTS),$($(name)))
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# One stage: $(1) database, $(2) input files, the first of them the previous stage's, $(3) script,
+# $(4) extra environment.
+# Each stage reruns when the content of its input, scripts or settings changes.
+define layout_stage
+$(LAYOUT_DIR)/$(1).inputs: $(2) FORCE
+	$$(call content_stamp,$$@,$(2) flow/$(3).tcl $$(LAYOUT_SCRIPTS),$$(LAYOUT_SETTINGS) $(4))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout: $(1) (log in $(LAYOUT_LOGS)/$(1).log)"
+	@env $$(LAYOUT_ENV) $(4) $$(OPENROAD_RUN) flow/$(3).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || \
+	  { grep -v '^\[INFO' $(LAYOUT_LOGS)/$(1).log | tail -n 30; exit 1; }
+	@grep '^layout:' $(LAYOUT_LOGS)/$(1).log || true
+endef
+
+# Floorplan
+$(eval $(call layout_stage,1_1_floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call layout_stage,1_2_pins,$(LAYOUT_DIR)/1_1_floorplan.odb,pins))
+$(eval $(call layout_stage,1_3_macros,$(LAYOUT_DIR)/1_2_pins.odb,macros))
+$(eval $(call layout_stage,1_4_scan,$(LAYOUT_DIR)/1_3_macros.odb,scan,SCAN_STEP=replace))
+$(eval $(call layout_stage,1_floorplan,$(LAYOUT_DIR)/1_4_scan.odb,pdn))
+
+# Placement
+$(eval $(call layout_stage,2_1_global,$(LAYOUT_DIR)/1_floorplan.odb,place,PLACE_STEP=global))
+$(eval $(call layout_stage,2_2_stitched,$(LAYOUT_DIR)/2_1_global.odb,scan,SCAN_STEP=stitch))
+$(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb,place,PLACE_STEP=optimize))
+
+# Clock tree
+$(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,cts))
+
+# Routing
+$(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb,route,ROUTE_STEP=global))
+$(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb,route,ROUTE_STEP=detail))
+
+# Finish
+$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_route.odb flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
+
+.PHONY: floorplan place place-check cts route finish layout-clean
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place-check: $(LAYOUT_DIR)/2_2_stitched.odb
+place: $(LAYOUT_DIR)/2_place.odb
+cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/4_route.odb
+finish: $(LAYOUT_DIR)/5_final.odb
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,98 @@
+# Layout session procedures
+
+set ::layout_dir $::env(LAYOUT_DIR)
+set ::report_dir [file join $::layout_dir reports]
+file mkdir $::report_dir
+set_thread_count $::env(LAYOUT_THREADS)
+source [file join [file dirname [info script]] checks.tcl]
+
+proc layout_log {message} {
+  puts "layout: $message"
+}
+
+# Stop the stage, keeping the database as it stood for a look in the GUI
+proc fail {message} {
+  puts "layout: FAIL $message"
+  if {[ord::get_db_block] ne "NULL"} {
+    write_db [file join $::layout_dir failed.odb]
+    puts "layout: database as it stood in [file join $::layout_dir failed.odb]"
+  }
+  error $message
+}
+
+# Read the kit's cells and both timing corners
+proc read_views {{with_lef 1}} {
+  if {$with_lef} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+      read_lef $lef
+    }
+  }
+  define_corners slow fast
+  foreach lib $::env(LIBS_SLOW) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the flow SDC, failing on any warning it raises
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $text]
+  if {[llength $warnings] > 0} {
+    fail "[llength $warnings] warnings while reading $::env(FLOW_SDC)"
+  }
+  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+}
+
+# Open a checkpoint with views and constraints
+proc load_stage {name} {
+  read_views 0
+  read_db [file join $::layout_dir $name.odb]
+  read_constraints
+  layout_log "loaded $name.odb"
+}
+
+proc save_stage {name} {
+  write_db [file join $::layout_dir $name.odb]
+  layout_log "wrote $name.odb"
+}
+
+proc report_file {name} {
+  return [file join $::report_dir $name]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Write a report through a redirection
+proc write_report {name script} {
+  set file [report_file $name]
+  sta::redirect_file_begin $file
+  set status [catch {uplevel 1 $script} result]
+  sta::redirect_file_end
+  if {$status} {
+    error $result
+  }
+  layout_log "report $file"
+}
+
+# Reserve routing capacity for global routing, lower layers most, since detailed routing
+# converges faster with Metal2 uncrowded. The placer reads these too, so set them only
+# after placement.
+proc route_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}

@@ -1,0 +1,132 @@
+# Placement
+
+source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib picture.tcl]
+
+if {$::env(PLACE_STEP) eq "global"} {
+  load_stage 1_floorplan
+  set_dont_use $::env(LAYOUT_DONT_USE)
+
+  # Place routability-driven. Timing-driven placement is left off, because the scan pins are
+  # still open here and its virtual repair would weight nets that stitching changes next.
+  global_placement -routability_driven -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+  check_macros
+  save_stage 2_1_global
+  exit
+}
+
+load_stage 2_2_stitched
+set block [ord::get_db_block]
+set_dont_use $::env(LAYOUT_DONT_USE)
+estimate_parasitics -placement
+
+# Buffer every port, so each port that switches has a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# Repair slew, capacitance and fanout, then legalize
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup across both corners with the SDC's derates and uncertainty
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+
+# Connect the supply pins of the new cells
+global_connect
+
+# Check the legal placement
+check_placement -verbose -report_file_name [report_file place.check_placement.rpt]
+check_macros
+check_supply_pins
+check_supply_grid
+estimate_parasitics -placement
+check_constraints place
+
+# Estimate static drop on each rail at the fast corner, where the cells draw the most current,
+# fed over the whole TopMetal1 pins as sign-off feeds them. Use a flat toggle rate of 20%: the
+# activities that STA propagates from the inputs exceed 1 in the XOR trees and put hot spots of
+# several W/mm2 on single rails, which no workload draws.
+set limit 3.0
+set_power_activity -global -activity 0.2 -duty 0.5
+foreach {net voltage} {VDD 1.32 VSS 0.0} {
+  set_pdnsim_net_voltage -net $net -voltage $voltage -corner fast
+}
+foreach net {VDD VSS} {
+  utl::teeStringBegin
+  analyze_power_grid -net $net -corner fast -source_type FULL \
+    -voltage_file [report_file place.ir.$net.csv]
+  set text [utl::teeStringEnd]
+  if {![regexp {Worstcase IR drop: +([-0-9.e]+) V} $text -> drop]} {
+    fail "no IR drop figure for $net"
+  }
+  set percent [expr {100.0 * $drop / 1.32}]
+  layout_log [format "static drop on %s %.2f mV (%.2f%% of 1.32 V)" $net [expr {1000 * $drop}] $percent]
+  if {$percent > $limit} {
+    fail "static drop on $net is over $limit%"
+  }
+}
+
+# Report timing at the slow corner
+write_report place.timing.rpt {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  report_tns -max
+  report_worst_slack -max
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set start [get_full_name [get_property $path startpoint]]
+set end [get_full_name [get_property $path endpoint]]
+layout_log [format "worst setup slack %.3f ns, TNS %.2f ns" $worst $tns]
+layout_log "worst path from $start to $end"
+
+# Count cells and area
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+layout_log [format "die %.2f x %.2f um, core %.2f x %.2f um" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]]]
+layout_log [format "%d cells, %.0f um2 of cells, %.0f um2 of SRAM, utilization %.1f%%" \
+  $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+set summary [open [report_file place.summary.txt] w]
+puts $summary [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f" $cells $cell_area $macro_area]
+puts $summary [format "utilization_pct %.1f\nsetup_slack_ns %.3f\ntns_ns %.2f" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $worst $tns]
+puts $summary "worst_start $start\nworst_end $end"
+close $summary
+
+save_stage 2_place
+write_def [file join $::layout_dir 2_place.def]
+write_picture [file join $::layout_dir 2_place.def] [report_file place.png]
+
+# Estimate congestion with a trial global route
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+route_adjustments
+utl::teeStringBegin
+global_route -allow_congestion -congestion_report_file [report_file place.congestion.rpt] \
+  -verbose
+set text [utl::teeStringEnd]
+if {[regexp {Total +[0-9]+ +[0-9]+ +([0-9.]+)% +[0-9]+ / +[0-9]+ / +([0-9]+)} $text -> usage overflow]} {
+  layout_log "trial global route: $usage% of routing capacity used, overflow $overflow"
+}
+
