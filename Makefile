@@ -17,7 +17,8 @@ export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK
   DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 
 .PHONY: FORCE synth test signoff model views \
-  test-model test-schedule test-unit test-function test-flow test-early check-floorplan check-sram-inputs
+  test-model test-schedule test-unit test-function test-flow test-early check-floorplan check-sram-inputs \
+  check-scan-shift check-reset register-file-report check-sram-clock
 
 # Content stamps
 # A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
@@ -61,8 +62,33 @@ check-floorplan: $(PLACE_ODB) $(FLOORPLAN_ODB)
 	@echo "== floorplan and scan targets on the placed database"
 	env $(CHECK_ENV) ODB=$(PLACE_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+check-scan-shift: $(PLACE_ODB)
+	@echo "== scan shift through every chain"
+	python3 scripts/scan_shift.py $(PLACE_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt
+
+check-reset:
+	@echo "== four-state reset simulation of the RTL"
+	python3 scripts/reset_four_state.py --design $(DESIGN_JSON)
+
+REGISTER_FILE_ODB ?= $(LAYOUT_DIR)/2_place.odb
+REGISTER_FILE_SPEF ?=
+register-file-report: $(REGISTER_FILE_ODB)
+	@echo "== register file report"
+	env ODB=$(REGISTER_FILE_ODB) LIBS_SLOW="$(LIBS_SLOW)" FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) SPEF=$(REGISTER_FILE_SPEF) REPORT=build/checks/register_file/register_file.rst \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/register_file_report.tcl
+
+SRAM_CLOCK_ODB ?= $(LAYOUT_DIR)/3_cts.odb
+SPEF_SLOW ?=
+SPEF_FAST ?=
+check-sram-clock: $(SRAM_CLOCK_ODB)
+	@echo "== SRAM clock lead and clock balance"
+	env ODB=$(SRAM_CLOCK_ODB) LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" FLOW_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_CLOCK_LEAD="$(SRAM_CLOCK_LEAD)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/sram_clock_check.tcl
+
 # Tests
-test: test-model test-schedule test-unit test-function test-flow
+test: test-model test-schedule test-unit check-reset test-function test-flow
 
 test-model:
 	@echo "== model tests"
@@ -82,7 +108,7 @@ test-function:
 	@echo "== sign-off checks on the RTL: $(FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-test-flow: place-check check-sram-inputs check-floorplan test-early
+test-flow: place-check check-sram-inputs check-floorplan check-scan-shift test-early
 
 test-early: $(PLACE_ODB)
 	@echo "== early sign-off on the placed database"
