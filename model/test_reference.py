@@ -130,7 +130,7 @@ def check_block_rules():
 
 def check_scenario_files():
     failures = 0
-    for name in ('workload', 'numeric'):
+    for name in ('workload', 'numeric', 'extremes'):
         lines = [line for line in (vectors.CASES / f'{name}_expected.hex').read_text().splitlines()
                  if not line.startswith('//')]
         if not lines:

@@ -299,6 +299,71 @@ def numeric(rounds=3):
     return values, gain_rows(shape), samples
 
 
+def below_tie(a, near):
+    """The first binary32 from near upward whose exact product with a lies just below a rounding tie.
+
+    The 48-bit significand product falls short of the next tie by 1 to 511, so that an error of that
+    size in the multiplier's carry-save sum changes the rounding. The significand of a needs its low
+    bits set, or no such product exists.
+    """
+    start = fp32.encode(near)
+    for step in range(1 << 22):
+        b = start + step
+        product = fp32.significand(a) * fp32.significand(b)
+        place = 24 if product >> 47 else 23
+        rest = product & ((1 << place) - 1)
+        half = 1 << (place - 1)
+        if half - 512 < rest < half:
+            return b
+    raise ValueError(f'no product of {a:08X} near a tie above {near}')
+
+
+def extremes(rounds=1):
+    base_estimate = (15000.0, 4000.0, 2500.0, -1200.0, 20.0, 2 * math.pi * 20)
+    covariance = [[0.0] * 6 for _ in range(6)]
+    for i, v in enumerate((400, 400, 40000, 40000, 9, 4)):
+        covariance[i][i] = float(v)
+    noise = (4.0, 4.0, 25.0, 25.0, 0.01, 1e-4, 400.0, 400.0)
+    values = [cavity_values(base_estimate, covariance, noise) for _ in range(CAVITIES)]
+
+    # add noise 132 and 130 binades below the diagonal it is added to
+    values[0].update(P22=fp32.encode(2.0 ** 40), Q2=fp32.encode(2.0 ** -92),
+                     P55=fp32.encode(2.0 ** 30), Q5=fp32.encode(2.0 ** -100))
+
+    # cancel the last two odd drive terms exactly: K3 = -K5 in the own bin, and BQ equals wh, which
+    # the negative variances leave uncorrected
+    values[1].update(wh=fp32.encode(2 * math.pi * 40), R_I=fp32.encode(-1e6), R_Q=fp32.encode(-1e6))
+    values[1].update(BQ=values[1]['wh'])
+
+    # multiply infinite gains of an own bin by finite states
+    values[2].update(wh=fp32.encode(2 * math.pi * 30))
+
+    # put products of prior states and covariances just below a rounding tie
+    ties = ((3, 'VQ', 'P44'), (3, 'wh', 'P33'), (4, 'VI', 'P14'), (4, 'VQ', 'P34'), (5, 'VI', 'P44'),
+            (5, 'wh', 'P35'), (6, 'VI', 'P45'), (6, 'wh', 'P33'), (7, 'VQ', 'P44'), (7, 'VI', 'P14'))
+    for cavity, state, entry in ties:
+        values[cavity][state] = fp32.encode(base_estimate[STATES.index(state)] * (1 + 1e-5 * cavity)) | 0x135
+        i, j = int(entry[1]), int(entry[2])
+        values[cavity][entry] = below_tie(values[cavity][state], covariance[i][j] or 2.0)
+
+    cancelled_bin = int((2 * math.pi * 40 - BASE) * SCALE)
+    infinite_bin = int((2 * math.pi * 30 - BASE) * SCALE)
+
+    def shape(gain_bin):
+        gains_i, gains_q = default_gains(gain_bin)
+        if gain_bin == cancelled_bin:
+            return (0.0, 0.0, 0.0, -2.0 ** 30, 0.0, 2.0 ** 30), gains_q
+        if gain_bin == infinite_bin:
+            gains_i = gains_i[:1] + (math.inf,) + gains_i[2:]
+            gains_q = gains_q[:3] + (-math.inf,) + gains_q[4:]
+        return gains_i, gains_q
+
+    # Run one round by default, because the words read back after the run then come from the updates
+    # that met these operands, and a later round can round their differences away.
+    samples = [[Sample(15000, 4000, 8000, 1500)] * CAVITIES for _ in range(rounds)]
+    return values, gain_rows(shape), samples
+
+
 def image(values):
     memory = []
     for cavity_value in values:
@@ -399,7 +464,7 @@ def main():
     if arguments.unit:
         unit_vectors()
     else:
-        for name, build in (('workload', workload), ('numeric', numeric)):
+        for name, build in (('workload', workload), ('numeric', numeric), ('extremes', extremes)):
             write_scenario(name, *build())
     return 0
 

@@ -1249,6 +1249,20 @@ module kenmare_kf_tb;
       pulse_rst_n_then_read_id();
       clear_epoch();
 
+      // aclk reset with nothing pending, then both kinds of transfer at once
+      $display("resets: aclk reset while idle");
+      @(posedge aclk);
+      #(period_ns / 3.0);
+      aresetn = 0;
+      wait_aclk(4);
+      #(period_ns / 4.0);
+      aresetn = 1;
+      fork
+        host_write(HOLD_ADDRESS, 32'h3C);
+        host_expect(ID_ADDRESS, ID_VALUE);
+      join
+      host_expect(HOLD_ADDRESS, 32'h3C);
+
       // aclk reset with a read waiting for its slot, the estimator running on
       $display("resets: aclk reset with a read pending");
       restart_scenario(8'h00);
@@ -1472,6 +1486,19 @@ module kenmare_kf_tb;
       host_expect(gain_address(0, 0, 3, 0), 32'hC3C3_0003);
       host_expect(gain_address(1, 0, 3, 0), 32'hD4D4_0004);
 
+      // a half written alone leaves the other half of its word
+      for (int window = 0; window < 3; window++)
+        for (int first = 0; first < 2; first++) begin
+          logic [15:0] address;
+          logic [31:0] pattern;
+          address = window == 0 ? state_address(7, 29 + first, 0) : gain_address(window - 1, 5 + first, 3, 0);
+          pattern = 32'hC3A5_5A3C ^ 32'(window << 8 | first);
+          host_write(address + 16'(4 * first), pattern);
+          host_write(address + 16'(4 * (1 - first)), ~pattern);
+          host_expect(address + 16'(4 * first), pattern);
+          host_expect(address + 16'(4 * (1 - first)), ~pattern);
+        end
+
       // memory writes need every byte strobe
       host_write(state_address(7, 31, 0), 32'hFFFF_FFFF, SLVERR, 4'b0111);
       host_write(gain_address(1, 0, 3, 0), 32'hFFFF_FFFF, SLVERR, 4'b0001);
@@ -1503,6 +1530,31 @@ module kenmare_kf_tb;
       u_host.channel_order = 3;
     endtask
 
+    // hold each write response back with RREADY high, so that a read offered meanwhile must wait
+    // for the B handshake
+    task automatic check_response_hold();
+      longint accepts;
+      int delay_max;
+      delay_max = u_host.ready_delay_max;
+      u_host.hold_rready(1);
+      u_host.ready_delay_min = 6;
+      u_host.ready_delay_max = 9;
+      for (int round = 0; round < 4; round++) begin
+        accepts = u_host.write_accepts;
+        fork
+          host_write(ROUND_PERIOD_ADDRESS, 32'(16'h100 + round));
+          begin
+            wait (u_host.write_accepts > accepts);
+            host_expect(ROUND_PERIOD_ADDRESS, 32'(16'h100 + round));
+          end
+        join
+      end
+      u_host.ready_delay_min = 0;
+      u_host.ready_delay_max = delay_max;
+      u_host.hold_rready(0);
+      host_write(ROUND_PERIOD_ADDRESS, 32'h0);
+    endtask
+
     task automatic test_host();
       logic [31:0] data;
       longint natural_round;
@@ -1519,6 +1571,8 @@ module kenmare_kf_tb;
       check_register_map();
       $display("host: memory windows while stopped");
       check_memory_windows();
+      $display("host: write response held back with a read waiting");
+      check_response_hold();
 
       $display("host: running with cavity 2 held");
       track_pairs = 1;
@@ -1803,21 +1857,51 @@ module kenmare_kf_tb;
 
       stop_after(performed.size() + 2, 10000);
       check_pairs_complete();
+
+      // keep the FIFO full until two pairs are dropped, then reset clk
+      $display("resonance: discards, then a clk reset");
+      track_pairs = 0;
+      u_resonance.ready_percent = 0;
+      host_write(CONTROL_ADDRESS, 32'h1);
+      stop_after(performed.size() + 10, 20000);
+      host_expect(RC_DISCARDS_ADDRESS, 32'd2);
+      expect_drives = 0;
+      feed_samples = 0;
+      pulse_rst_n(6);
+      clear_epoch();
+      host_expect(RC_DISCARDS_ADDRESS, 32'h0);
+      check(rc_valid === 1'b0, "rc_valid high after the clk reset");
     endtask
 
     // -----------------------------------------------------------------------------------------
     // numeric run
 
     task automatic test_numeric();
+      string scenarios[2] = '{"numeric", "extremes"};
+      foreach (scenarios[index]) begin
+        // start each further scenario from a clk reset, so that counts and the ring begin anew
+        if (index > 0) begin
+          track_pairs = 0;
+          expect_drives = 0;
+          feed_samples = 0;
+          pulse_rst_n(6);
+          clear_epoch();
+          ring_clear();
+        end
+        run_numeric(scenarios[index]);
+      end
+    endtask
+
+    task automatic run_numeric(input string name);
       logic [7:0] faults;
 
-      load_scenario("numeric");
+      load_scenario(name);
       track_pairs = 1;
       check_order = 1;
       junk_inputs = 1;
       u_resonance.ready_percent = 90;
       history_rearm();
-      start_scenario("numeric", 8'h00, 16'd0);
+      start_scenario(name, 8'h00, 16'd0);
       stop_after(update_total, 50000);
       check_pairs_complete();
 
@@ -1826,7 +1910,7 @@ module kenmare_kf_tb;
       for (int update = 0; update < update_total; update++)
         if (expected_field(update, FIELD_FAULT) != 0)
           faults[update % CAVITIES] = 1;
-      $display("numeric: fault bits expected %b", faults);
+      $display("%s: fault bits expected %b", name, faults);
       host_expect(STATUS_ADDRESS, {16'h0, faults, 8'h00});
       host_write(STATUS_ADDRESS, 32'hFFFF_FFFF, OKAY, 4'b1101);
       host_expect(STATUS_ADDRESS, {16'h0, faults, 8'h00});
@@ -1835,7 +1919,7 @@ module kenmare_kf_tb;
       host_write(STATUS_ADDRESS, 32'h0000_FF00);
       host_expect(STATUS_ADDRESS, 32'h0);
 
-      check_state_memory("after the numeric scenario");
+      check_state_memory({"after the ", name, " scenario"});
       history_freeze();
       history_dump(100);
     endtask

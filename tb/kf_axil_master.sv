@@ -30,7 +30,9 @@ module kf_axil_master (
   // transfer shape, set by the test
   real drive_delay_ns = 2.0;
   int valid_delay_max = 0;
+  int ready_delay_min = 0;
   int ready_delay_max = 0;
+  bit rready_always = 0;
   int channel_order = 0;
   int timeout_cycles = 4000;
 
@@ -89,7 +91,7 @@ module kf_axil_master (
     bit address_done;
     bit data_done;
     pick_delays(address_delay, data_delay);
-    ready_delay = ready_delay_max > 0 ? $urandom_range(ready_delay_max) : 0;
+    ready_delay = ready_delay_max > 0 ? $urandom_range(ready_delay_max, ready_delay_min) : 0;
     address_done = 0;
     data_done = 0;
     waited = 0;
@@ -138,7 +140,7 @@ module kf_axil_master (
     int waited;
     bit address_done;
     address_delay = valid_delay_max > 0 ? $urandom_range(valid_delay_max) : 0;
-    ready_delay = ready_delay_max > 0 ? $urandom_range(ready_delay_max) : 0;
+    ready_delay = ready_delay_max > 0 && !rready_always ? $urandom_range(ready_delay_max, ready_delay_min) : 0;
     address_done = 0;
     waited = 0;
     data = 'x;
@@ -150,7 +152,7 @@ module kf_axil_master (
     arprot = 3'b000;
     forever begin
       arvalid = !address_done && waited >= address_delay;
-      rready = address_done && ready_delay == 0;
+      rready = rready_always || address_done && ready_delay == 0;
       if (address_done && ready_delay > 0)
         ready_delay--;
       @(posedge aclk);
@@ -172,7 +174,16 @@ module kf_axil_master (
     end
     #(drive_delay_ns);
     arvalid = 0;
-    rready = 0;
+    rready = rready_always;
+  endtask
+
+  // hold RREADY high between reads too, as a master with room for read data may
+  task automatic hold_rready(input bit value);
+    wait (read_tickets == reads_served);
+    @(posedge aclk);
+    #(drive_delay_ns);
+    rready_always = value;
+    rready = value;
   endtask
 
   // Requests are queued to one server process per channel, so that the bus code exists once
@@ -289,6 +300,10 @@ module kf_axil_master (
       held_bresp <= bresp;
       held_rdata <= rdata;
       held_rresp <= rresp;
+
+      // nothing accepted while a response is still open
+      if ((awvalid && awready || arvalid && arready) && (address_seen && data_seen || read_open))
+        protocol_error("transfer accepted before the response of the previous one was taken");
 
       // responses only to accepted requests
       if (bvalid && !(address_seen && data_seen))
