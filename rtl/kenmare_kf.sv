@@ -69,6 +69,7 @@ module kenmare_kf #(
 
   // Register file and lanes
   logic [READ_PORTS-1:0][4:0]   read_address;
+  logic [READ_PORTS-1:0][31:0]  read_select;
   logic [READ_PORTS-1:0][31:0]  read_data;
   logic [WRITE_PORTS-1:0]       write_enable;
   logic [WRITE_PORTS-1:0][4:0]  write_address;
@@ -233,10 +234,9 @@ module kenmare_kf #(
       write_data[k] = lane_result[k];
     end
     write_enable[LANES] = load_source != 3'd0;
+    // The schedule also names the reciprocal's destination in load_destination, which keeps
+    // a mux out of the write-through compare.
     write_address[LANES] = load_destination;
-    if (load_source == SOURCE_RECIPROCAL) begin
-      write_address[LANES] = reciprocal_result_destination;
-    end
     write_data[LANES] = load_data;
   end
 
@@ -247,6 +247,7 @@ module kenmare_kf #(
     .clk           (clk),
     .scan_en       (scan_en),
     .read_address  (read_address),
+    .read_select   (read_select),
     .read_data     (read_data),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -335,6 +336,7 @@ module kenmare_kf #(
     .lane_write             (lane_write),
     .lane_destination       (lane_destination),
     .read_address           (read_address),
+    .read_select            (read_select),
     .shared_read_data       (shared_read_data),
     .load_source            (load_source),
     .load_destination       (load_destination),
@@ -582,6 +584,12 @@ module kenmare_kf #(
       end
       assert ((load_source == SOURCE_RECIPROCAL) == reciprocal_done)
         else $error("reciprocal result and write port %0d out of step", LANES);
+      assert (load_source != SOURCE_RECIPROCAL || load_destination == reciprocal_result_destination)
+        else $error("reciprocal result written to entry %0d, not %0d", load_destination, reciprocal_result_destination);
+      for (int r = 0; r < READ_PORTS; r++) begin
+        assert (read_select[r] == 32'd1 << read_address[r])
+          else $error("read port %0d select does not match its address %0d", r, read_address[r]);
+      end
     end
   end
 

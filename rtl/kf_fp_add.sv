@@ -22,16 +22,20 @@ module kf_fp_add (
   assign x_nan = x[30:23] == 8'hFF && x[22:0] != 23'd0;
   assign y_nan = y[30:23] == 8'hFF && y[22:0] != 23'd0;
 
-  // A1: order operands by magnitude
+  // A1: compare exponents, then whole magnitudes
   // Comparing the raw words is enough, since a flushed operand only ever meets a larger
   // normal number or another zero.
+  logic [8:0] x_minus_y;
+  logic [8:0] y_minus_x;
+  logic       exponent_less;
+  logic       exponent_equal;
   logic       x_larger;
-  logic [7:0] x_minus_y;
-  logic [7:0] y_minus_x;
 
+  assign x_minus_y = {1'b0, x[30:23]} - {1'b0, y[30:23]};
+  assign y_minus_x = {1'b0, y[30:23]} - {1'b0, x[30:23]};
+  assign exponent_less = x_minus_y[8];
+  assign exponent_equal = x[30:23] == y[30:23];
   assign x_larger = x[30:0] >= y[30:0];
-  assign x_minus_y = x[30:23] - y[30:23];
-  assign y_minus_x = y[30:23] - x[30:23];
 
   logic [23:0] x_significand;
   logic [23:0] y_significand;
@@ -39,36 +43,48 @@ module kf_fp_add (
   logic [7:0]  large_exponent;
   logic [23:0] large_significand;
   logic [23:0] small_significand;
-  logic [7:0]  difference;
 
   assign x_significand = x_zero ? 24'd0 : {1'b1, x[22:0]};
   assign y_significand = y_zero ? 24'd0 : {1'b1, y[22:0]};
   assign large_sign = x_larger ? x[31] : y[31];
-  assign large_exponent = x_larger ? x[30:23] : y[30:23];
+  assign large_exponent = exponent_less ? y[30:23] : x[30:23];
   assign large_significand = x_larger ? x_significand : y_significand;
   assign small_significand = x_larger ? y_significand : x_significand;
-  assign difference = x_larger ? x_minus_y : y_minus_x;
 
-  // A1: align the smaller significand, keep guard and round
+  // A1: align the significand with the smaller exponent, keep guard and round
+  // The shifter and the sticky bit need only the exponent compare, which settles well before the
+  // whole magnitude compare. Equal exponents shift nothing, so there the magnitude compare
+  // only picks which significand passes straight through.
+  logic [7:0]  difference;
   logic [4:0]  shift;
+  logic [23:0] shift_source;
   logic [56:0] shifted;
   logic [25:0] aligned;
 
+  assign difference = exponent_less ? y_minus_x[7:0] : x_minus_y[7:0];
   assign shift = difference[7:5] != 3'd0 ? 5'd31 : difference[4:0];
-  assign shifted = {small_significand, 33'd0} >> shift;
-  assign aligned = shifted[56:31];
+  assign shift_source = exponent_less ? x_significand : y_significand;
+  assign shifted = {shift_source, 33'd0} >> shift;
+  assign aligned = exponent_equal ? {small_significand, 2'd0} : shifted[56:31];
 
   // A1: find sticky from the bits that the shift drops
-  // Bit j of the significand falls below the round bit when j + 2 < shift, so a mask decoded
-  // from the shift amount finds them beside the shifter.
-  logic [23:0] dropped;
+  // Bit j of a significand falls below the round bit when j + 2 is less than the exponent
+  // difference. Both operands get a mask from their own difference, and the exponent compare
+  // picks one sticky bit at the end. At equal exponents neither mask has a bit set.
+  logic [23:0] x_dropped;
+  logic [23:0] y_dropped;
+  logic        x_sticky;
+  logic        y_sticky;
   logic        aligned_sticky;
 
   for (genvar j = 0; j < 24; j++) begin : gen_dropped
-    assign dropped[j] = 5'(j + 2) < shift;
+    assign x_dropped[j] = 8'(j + 2) < y_minus_x[7:0];
+    assign y_dropped[j] = 8'(j + 2) < x_minus_y[7:0];
   end
 
-  assign aligned_sticky = (small_significand & dropped) != 24'd0;
+  assign x_sticky = (x_significand & x_dropped) != 24'd0;
+  assign y_sticky = (y_significand & y_dropped) != 24'd0;
+  assign aligned_sticky = exponent_less ? x_sticky : y_sticky;
 
   // A1: detect special results
   logic special_nan;

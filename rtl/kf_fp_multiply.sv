@@ -80,10 +80,25 @@ module kf_fp_multiply (
     m1_zero <= result_zero;
   end
 
-  // M2: add the carry-save pair
-  logic [47:0] full;
+  // M2: add the carry-save pair in two parts
+  // The upper 23 bits are added for carries of 0, 1 and 2 beside the lower 25 bits. The lower
+  // carry picks the upper sum and the rounding carry picks the next one up, so the rounding
+  // increment needs no second carry chain after the add.
+  logic [25:0]      low_sum;
+  logic             low_carry;
+  logic [2:0][22:0] upper_option;
+  logic [22:0]      upper;
+  logic [22:0]      upper_next;
 
-  assign full = m1_sum + m1_carry;
+  assign low_sum = {1'b0, m1_sum[24:0]} + {1'b0, m1_carry[24:0]};
+  assign low_carry = low_sum[25];
+
+  for (genvar increment = 0; increment < 3; increment++) begin : gen_upper_option
+    assign upper_option[increment] = m1_sum[47:25] + m1_carry[47:25] + 23'(increment);
+  end
+
+  assign upper = low_carry ? upper_option[1] : upper_option[0];
+  assign upper_next = low_carry ? upper_option[2] : upper_option[1];
 
   // M2: find sticky bits straight from the carry-save pair
   // The low bits of sum + carry are all zero exactly when each bit of sum ^ carry equals the
@@ -97,35 +112,49 @@ module kf_fp_multiply (
   assign sticky_low = low_difference[21:0] != 22'd0;
 
   // M2: round to nearest even for both normalizations, then pick one
+  // A product of 2 or more keeps bits 47 to 24, a smaller one bits 46 to 23. A rounding increment
+  // that carries past bit 24 takes the next upper sum. The product of two significands is at most
+  // (2^24 - 1)^2, so only a product below 2 can round up into the next binade.
+  logic        normalized_high;
   logic        round_up_high;
   logic        round_up_low;
-  logic [24:0] rounded_high;
-  logic [24:0] rounded_low;
-  logic [24:0] rounded;
+  logic        carry_high;
+  logic        carry_low;
+  logic [1:0]  low_rounded;
+  logic [23:0] rounded_high;
+  logic [23:0] rounded_low;
+  logic        low_overflow;
+  logic [23:0] rounded;
 
-  assign round_up_high = full[23] & (sticky_high | full[24]);
-  assign round_up_low = full[22] & (sticky_low | full[23]);
-  assign rounded_high = {1'b0, full[47:24]} + 25'(round_up_high);
-  assign rounded_low = {1'b0, full[46:23]} + 25'(round_up_low);
-  assign rounded = full[47] ? rounded_high : rounded_low;
+  assign normalized_high = upper[22];
+  assign round_up_high = low_sum[23] & (sticky_high | low_sum[24]);
+  assign round_up_low = low_sum[22] & (sticky_low | low_sum[23]);
+  assign carry_high = low_sum[24] & round_up_high;
+  assign carry_low = low_sum[24] & low_sum[23] & round_up_low;
+  assign low_rounded = low_sum[24:23] + 2'(round_up_low);
+
+  assign rounded_high = carry_high ? {upper_next, 1'b0} : {upper, low_sum[24] | round_up_high};
+  assign rounded_low = carry_low ? {upper_next[21:0], 2'd0} : {upper[21:0], low_rounded};
+  assign low_overflow = carry_low & upper_next[22];
+  assign rounded = normalized_high ? rounded_high : rounded_low;
 
   // M2: check exponent candidates for overflow and tininess after rounding
   // Each candidate is checked ahead of the add so that only a select follows the round carry.
-  logic [2:0][9:0] exponent_option;
-  logic [2:0]      overflow_option;
-  logic [2:0]      tiny_option;
-  logic [1:0]      exponent_step;
+  logic [1:0][9:0] exponent_option;
+  logic [1:0]      overflow_option;
+  logic [1:0]      tiny_option;
+  logic            exponent_step;
   logic [9:0]      final_exponent;
   logic            overflow;
   logic            tiny;
 
-  for (genvar step = 0; step < 3; step++) begin : gen_exponent_option
+  for (genvar step = 0; step < 2; step++) begin : gen_exponent_option
     assign exponent_option[step] = m1_exponent + 10'(step);
     assign overflow_option[step] = signed'(exponent_option[step]) >= 10'sd255;
     assign tiny_option[step] = signed'(exponent_option[step]) <= 10'sd0;
   end
 
-  assign exponent_step = full[47] ? 2'd1 + 2'(rounded_high[24]) : 2'(rounded_low[24]);
+  assign exponent_step = normalized_high | low_overflow;
   assign final_exponent = exponent_option[exponent_step];
   assign overflow = overflow_option[exponent_step];
   assign tiny = tiny_option[exponent_step];

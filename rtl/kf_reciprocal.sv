@@ -118,8 +118,10 @@ module kf_reciprocal (
 
   // round the final estimate
   // Y ends in [2^30, 2^31) for every fraction, so a result of exactly 2^(127-e) arises only
-  // through the rounding carry and no separate case for Y >= 2^31 is needed.
+  // through the rounding carry and no separate case for Y >= 2^31 is needed. The carry is
+  // decoded beside the increment, because the exponent and the flush select wait for it.
   logic        round_up;
+  logic        round_carry;
   logic [23:0] rounded;
   logic [9:0]  exponent_base;
   logic [9:0]  exponent;
@@ -129,10 +131,11 @@ module kf_reciprocal (
 
   assign round_up = estimate[6] & ((estimate[5:0] != 6'd0) | estimate[7]);
   assign rounded = {1'b0, estimate[29:7]} + 24'(round_up);
+  assign round_carry = round_up && estimate[29:7] == 23'h7FFFFF;
   assign exponent_base = 10'd253 - 10'(operand_held[30:23]);
-  assign exponent = rounded[23] ? exponent_base + 10'd1 : exponent_base;
+  assign exponent = round_carry ? exponent_base + 10'd1 : exponent_base;
   assign invalid = operand_held[31] || operand_held[30:23] == 8'd0 || operand_held[30:23] == 8'hFF;
-  assign flush = rounded[23] ? operand_held[30:23] >= 8'd254 : operand_held[30:23] >= 8'd253;
+  assign flush = round_carry ? operand_held[30:23] >= 8'd254 : operand_held[30:23] >= 8'd253;
   assign packed_result = (invalid || flush) ? 32'd0 : {1'b0, exponent[7:0], rounded[22:0]};
 
   always_ff @(posedge clk) begin

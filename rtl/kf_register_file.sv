@@ -7,6 +7,7 @@ module kf_register_file #(
   input  logic                         clk,
   input  logic                         scan_en,
   input  logic [READ_PORTS-1:0][4:0]   read_address,
+  input  logic [READ_PORTS-1:0][31:0]  read_select,
   output logic [READ_PORTS-1:0][31:0]  read_data,
   input  logic [WRITE_PORTS-1:0]       write_enable,
   input  logic [WRITE_PORTS-1:0][4:0]  write_address,
@@ -58,7 +59,9 @@ module kf_register_file #(
     assign entry[e] = entry_flops;
   end
 
-  // Read each port through a balanced mux and the write-through bypass
+  // Read each port through an AND-OR of the one-hot selects and the write-through bypass
+  // read_select is the decoded read_address, registered by the sequencer. The binary address is
+  // still used for the write-through compare.
   for (genvar r = 0; r < READ_PORTS; r++) begin : gen_read
     logic [31:0]            file_value;
     logic [WRITE_PORTS-1:0] bypass_hit;
@@ -66,7 +69,12 @@ module kf_register_file #(
     logic                   bypass_any;
     logic [31:0]            bypass_value;
 
-    assign file_value = entry[read_address[r]];
+    always_comb begin
+      file_value = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        file_value = file_value | (entry[e] & {32{read_select[r][e]}});
+      end
+    end
 
     // Pick the highest matching write port one-hot, in parallel with the file read
     always_comb begin

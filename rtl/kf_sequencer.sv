@@ -35,6 +35,7 @@ module kf_sequencer #(
   output logic [LANES-1:0][4:0] lane_destination,
 
   output logic [2*LANES:0][4:0] read_address,
+  output logic [2*LANES:0][31:0] read_select,
   input  logic [31:0]           shared_read_data,
   output logic [2:0]            load_source,
   output logic [4:0]            load_destination,
@@ -103,10 +104,12 @@ module kf_sequencer #(
   logic                  period_elapsed;
   logic                  run_previous;
   logic                  slot_end;
-  logic                  round_end;
+  logic                  round_ending;
   logic [WORD_WIDTH-1:0] rom_word;
   logic [WORD_WIDTH-1:0] step_word;
   logic                  step_active;
+  logic [2:0]            step_load_source;
+  logic [2*LANES:0][4:0] next_read_address;
 
   logic                  host_take;
   logic                  host_busy;
@@ -139,7 +142,6 @@ module kf_sequencer #(
   assign skip_now = (slot_cycle == 10'd0) ? hold[cavity] : skip;
   assign lookup_active = phase == PHASE_ROUND && slot_cycle <= last_step && !skip_now;
   assign slot_end = phase == PHASE_ROUND && slot_cycle == slot_last;
-  assign round_end = slot_end && cavity == LAST_CAVITY;
   assign period_elapsed = {1'b0, round_timer} + 17'd1 >= {1'b0, round_period};
 
   // Step through slots and rounds
@@ -209,6 +211,39 @@ module kf_sequencer #(
     end
   end
 
+  // Gate the load source ahead of its flops
+  // The last write port's enable, address and data go into the write-through compare of every
+  // read port, so they must come straight from flops.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      step_load_source <= '0;
+    end else begin
+      step_load_source <= lookup_active ? rom_word[SHARED + 5 +: 3] : 3'd0;
+    end
+  end
+
+  // Decode the read addresses ahead of the file
+  // The file picks its entries with these one-hot flops, which keeps the address decode and its
+  // fanout of 1,024 mux inputs per port out of the read path. They always match read_address.
+  for (genvar k = 0; k < LANES; k++) begin : gen_next_address
+    assign next_read_address[2 * k] = rom_word[32 * k + 12 +: 5];
+    assign next_read_address[2 * k + 1] = rom_word[32 * k + 17 +: 5];
+  end
+
+  assign next_read_address[2 * LANES] = rom_word[SHARED +: 5];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int r = 0; r <= 2 * LANES; r++) begin
+        read_select[r] <= 32'd1;
+      end
+    end else begin
+      for (int r = 0; r <= 2 * LANES; r++) begin
+        read_select[r] <= 32'd1 << next_read_address[r];
+      end
+    end
+  end
+
   // Decode lane fields
   for (genvar k = 0; k < LANES; k++) begin : gen_lane_field
     localparam int BASE = 32 * k;
@@ -228,7 +263,7 @@ module kf_sequencer #(
 
   // Decode shared fields
   assign read_address[2 * LANES] = step_word[SHARED +: 5];
-  assign load_source = step_active ? step_word[SHARED + 5 +: 3] : 3'd0;
+  assign load_source = step_load_source;
   assign load_destination = step_word[SHARED + 8 +: 5];
   assign snapshot_take = step_active && step_word[SHARED + 25];
   assign convert_valid = step_active && step_word[SHARED + 26];
@@ -325,19 +360,23 @@ module kf_sequencer #(
   end
 
   // Count updates and rounds
+  // The round counter's enable is flagged one cycle ahead, in the cycle before the last slot of a
+  // round ends, so that only a flop and the increment stand in front of the count.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       run_previous <= 1'b0;
+      round_ending <= 1'b0;
       update_count <= '0;
       round_count <= '0;
     end else begin
       run_previous <= run;
+      round_ending <= phase == PHASE_ROUND && slot_cycle == host_cycle && cavity == LAST_CAVITY;
       if (record_commit) begin
         update_count <= update_count + 25'd1;
       end
       if (run && !run_previous) begin
         round_count <= '0;
-      end else if (round_end) begin
+      end else if (round_ending) begin
         round_count <= round_count + 32'd1;
       end
     end
