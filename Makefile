@@ -128,6 +128,10 @@ model:
 	python3 model/schedule.py --check
 
 # Sign-off
+# The sign-off extracts its own parasitics; the SRAM clock check and the register file report read them.
+SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/kenmare_kf/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/kenmare_kf/parasitics/fast_1p32V_m40C.spef
+
 # Run the command and every project check, and fail at the end if any of them failed.
 signoff: views $(SYNTH_NETLIST) $(FINAL_ODB)
 	@status=0; \
@@ -137,4 +141,12 @@ signoff: views $(SYNTH_NETLIST) $(FINAL_ODB)
 	NETLIST=$(FINAL_NETLIST) LIBERTY="$(LIBS_SLOW)" sta -no_init -no_splash -exit scripts/check_sram_inputs.tcl || status=1; \
 	echo "== floorplan and scan targets on the final database"; \
 	env $(CHECK_ENV) ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	echo "== scan shift through every chain of the final database"; \
+	python3 scripts/scan_shift.py $(FINAL_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(LAYOUT_DIR)/3_cts.odb || status=1; \
+	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(FINAL_ODB) \
+	  SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
+	$(MAKE) --no-print-directory register-file-report REGISTER_FILE_ODB=$(FINAL_ODB) \
+	  REGISTER_FILE_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
 	exit $$status

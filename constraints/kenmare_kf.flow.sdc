@@ -4,3 +4,8 @@
 # Sign-off holds them in each of its modes.
 set ::kenmare_scan_free 1
 source constraints/kenmare_kf.func.sdc
+
+# Give scan_en the whole clk period in the flow. Functional mode holds it at 0, and shift mode gives it
+# 20 ns of the 40 ns tester period, so a zero input delay here is still tighter than either mode and
+# keeps the buffer tree to every scan flop from being repaired as if it had half a period.
+set_input_delay {*}$clk_outside -max 0.0 [get_ports scan_en]
