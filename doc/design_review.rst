@@ -6,7 +6,10 @@ The plan was reviewed before design work by working concrete cases through it: a
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case are listed. Cases 1 to 10 were found in the
 first plan, and cases 11 to 14 in the plan with those fixes in. Each fix is part of the design plan
-and the interface specification. A test or run marked planned does not exist yet.
+and the interface specification. A test or run marked planned does not exist yet. The testbench
+runs are those that sign-off's bench check plays, and the ``numeric`` run adds the ``extremes``
+scenario (tiny noise terms, faulting reciprocals, exact cancellation, infinite gains and products
+just below a rounding tie), which covers arithmetic cases that no review case names.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +30,8 @@ and the interface specification. A test or run marked planned does not exist yet
        stopped estimator, otherwise SLVERR. Noise words can be written at any time, and gain words
        take effect as they land, as the interface specification states.
      - Testbench ``+test=host``: refused writes to running cavities, a held cavity rewritten and
-       reloaded, hold then write of the next cavity.
+       reloaded, hold then write of the next cavity, and half writes to each memory window that
+       keep the other half.
    * - 2
      - An asynchronous ``rst_n`` during an SRAM write corrupts a word that survives the reset.
        Address and enables clear inside the macro's hold window (0.99 ns on address, 1.07 ns on data
@@ -36,9 +40,10 @@ and the interface specification. A test or run marked planned does not exist yet
      - high
      - The registers that drive SRAM inputs have no reset pin. Their enables are cleared
        synchronously, and a write already issued completes.
-     - ``make check-sram-inputs`` on the synthesized netlist (its failing run on a netlist with a
-       reset on those registers is planned). Testbench ``+test=resets``: ``clk`` reset at each cycle
-       of a window around a store burst, state read back.
+     - ``make check-sram-inputs`` on the synthesized netlist. Sign-off also applies
+       ``signoff/faults/sram_address_reset.patch`` (a reset on the state SRAM's address register)
+       and requires the check to fail on that netlist. Testbench ``+test=resets``: ``clk`` reset
+       at every store cycle of an update, state read back.
    * - 3
      - ``scan_en`` held constant in both modes breaks sign-off's rule that no inserted enable keeps
        one value in every mode, and leaves the shift paths and the clock gates' ``SCE`` untimed and
@@ -46,8 +51,8 @@ and the interface specification. A test or run marked planned does not exist yet
      - medium
      - ``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` holds ``scan_mode`` at 1 and the
        resets inactive, and times ``scan_en`` as a port. The flow leaves ``scan_en`` free.
-     - ``make test-early`` in both modes in CI. Hold in ``shift`` at the fast corner in the full
-       sign-off run (planned).
+     - ``make test-early`` in both modes in CI. ``make check-scan-shift``: shift simulation of all
+       eight chains. Hold in ``shift`` at the fast corner in the full sign-off run (planned).
    * - 4
      - The ``clk`` side does not know the phase of ``aclk``. A one-cycle strobe on an odd ``clk``
        edge is missed by ``aclk``, and a request held for one ``aclk`` period is seen twice by
@@ -63,10 +68,12 @@ and the interface specification. A test or run marked planned does not exist yet
      - medium
      - Each domain's reset state reaches the other as a registered signal, and the registers that
        feed the other domain are reset synchronously. After an ``aclk`` reset the front end waits
-       until the ``clk`` side is idle. A ``clk`` reset gives SLVERR. A write in flight at either reset
-       may or may not take effect.
-     - Testbench ``+test=resets`` and ``+test=resets +aclk_delay_ns=0.5``: each reset alone with a
-       read pending, and an access right after each reset.
+       until the ``clk`` side is idle. A ``clk`` reset gives SLVERR, also to a transfer accepted in
+       the two cycles in which it takes hold. A write in flight at either reset may or may not take
+       effect.
+     - Testbench ``+test=resets`` and ``+test=resets +aclk_delay_ns=0.5 +aclk_phase=1``: each reset
+       alone with a read pending, an access right after each reset, and an ``aclk`` reset at idle
+       followed by a write and a read offered together.
    * - 6
      - ``T``, the bin ``base`` and ``scale`` have no path into the lanes, and the bin none to the gain
        address. The transition rows need six coefficients used eight or nine times each, and
@@ -74,7 +81,7 @@ and the interface specification. A test or run marked planned does not exist yet
      - high
      - Aux operand sources for ``T``, ``base`` and ``scale``. The converter's bin drives the gain
        address. The schedule folds ``T`` out of the coefficients, and the generator reports the peak
-       of live entries (30 with two lanes).
+       of live entries (31 with two lanes).
      - ``python3 model/schedule.py --check`` (``make test-schedule``), which fails on more than 32
        live entries or an update over 420 cycles.
    * - 7
@@ -101,8 +108,9 @@ and the interface specification. A test or run marked planned does not exist yet
      - medium
      - The SRAM branch is at least 1.1 ns early at the slow corner and 0.6 ns at the fast corner,
        with the register tree's insertion planned at about 2.3 ns.
-     - SRAM clock offset check on the clock tree and final databases at both corners (planned).
-       Hold slack in the full sign-off run (planned).
+     - ``make check-sram-clock`` on the clock tree database at both corners. Run P2 passed it
+       with a lead of 1.821 ns (slow) and 0.823 ns (fast). The same check on the final database and
+       the hold slack in the full sign-off run are planned.
    * - 10
      - The history cannot be ordered or assigned to cavities after a reset or a freeze in mid-update.
        Every record field was binary32, a reset cleared the pointer and the freeze, and a freeze
@@ -119,9 +127,9 @@ and the interface specification. A test or run marked planned does not exist yet
      - high
      - The reset synchronizer synchronizes assertion as well as release. The SRAM enables are
        cleared one cycle before the rest of the logic is reset.
-     - Testbench ``+test=resets`` (reset at each cycle around a store burst).
-       ``make check-sram-inputs``.
-       Four-state reset simulation (planned).
+     - Testbench ``+test=resets`` (reset at every store cycle of an update).
+       ``make check-sram-inputs``. ``make check-reset``: four-state simulation of the RTL with both
+       resets asserted while the clocks run, no unknown value on a control output.
    * - 12
      - A host state write acknowledged with OKAY can be overwritten by an update already begun,
        because the next cavity's loads could overlap the current one's stores.
@@ -144,7 +152,7 @@ and the interface specification. A test or run marked planned does not exist yet
      - The estimator never stalls for this port. When the FIFO is full the new pair is discarded, the
        presented pair stays stable, and a counter counts the discards.
      - Testbench ``+test=resonance``: ready held low over two rounds, 12 discards counted, the eight
-       waiting pairs delivered.
+       waiting pairs delivered, and ``RC_DISCARDS`` back at 0 after a ``clk`` reset.
 
 A 2.3 ns clock insertion delay was also thought to use up the RF output budget
 (8.333 - 0.25 - 5.4 = 2.68 ns from the clock edge at the port), but the case does not hold, because

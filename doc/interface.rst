@@ -126,26 +126,30 @@ bits of the cavities to run, and set ``CONTROL.run``. The estimator then runs ro
 one for each cavity from 0 to 7. A slot is the update of its cavity followed by one host access,
 and the next slot starts only after it, so updates never overlap.
 
-The events of a slot at the ports are listed below for the committed two-lane schedule. Slot cycle
-0 is the cycle in which the cavity's hold bit is sampled. A slot of a held cavity runs for its full
-length, but its update does nothing: no load, store, drive, detuning pair, history record or count.
-The host access is still served.
+The events of a slot are listed below for the committed two-lane schedule, which has 166 ROM
+steps. Slot cycle 0 is the cycle in which the cavity's hold bit is sampled, and step ``s`` of the
+schedule executes in slot cycle ``s + 1``. A slot of a held cavity runs for its full length, but its
+update does nothing: no load, store, drive, detuning pair, history record or count. The host access
+is still served.
 
-==========================================================  ==========
-Event                                                       Slot cycle
-==========================================================  ==========
-hold bit sampled                                            0
-sample snapshot                                             1
-state and noise loads                                       1 to 119
-detuning pair pushed (on ``rc_*`` from 189 if the FIFO is   188
+=========================================================  ==========
+Event                                                      Slot cycle
+=========================================================  ==========
+hold bit sampled                                           0
+sample snapshot, first state memory read request           1
+last state or noise read request                           89
+first store request of the posterior values                122
+detuning pair pushed (on ``rc_*`` from 144 if the FIFO is  143
 empty)
-stores of the posterior states and covariance               158 to 208
-``rf_drive_valid`` high, history record committed           207
-host memory access                                          209
-slot length                                                 210
-==========================================================  ==========
+last store request                                         165
+``rf_drive_valid`` high, history record committed          166
+host request taken                                         166
+host memory access                                         167
+slot length                                                168
+host response (``host_ack``)                               4 of the next slot
+=========================================================  ==========
 
-Rounds follow each other back to back (1,680 cycles with two lanes) unless ``ROUND_PERIOD`` is larger, in which
+Rounds follow each other back to back (1,344 cycles with two lanes) unless ``ROUND_PERIOD`` is larger, in which
 case a round starts exactly ``ROUND_PERIOD`` cycles after the previous one. ``STATUS.running``
 stays 1 while the estimator waits for the next round.
 
@@ -185,7 +189,9 @@ Resonance controller port
 Every performed update pushes the pair (posterior ``dw``, cavity) into an eight-entry FIFO whose
 head is presented on ``rc_valid``, ``rc_detune`` and ``rc_cavity``. A pair is transferred in a cycle
 in which ``rc_valid`` and ``rc_ready`` are both high, and the next pair is presented in the following
-cycle without a gap. The presented pair stays stable until it is transferred.
+cycle without a gap. The presented pair stays stable until it is transferred. ``rc_ready`` acts in the cycle in
+which it is sampled, with no register in front of the FIFO control, so it must meet its budget in
+the design plan (section Port budgets).
 
 The estimator never waits for this port. A push in a cycle in which all eight places are occupied and
 no transfer happens is discarded. The presented pair and the FIFO are unchanged, and the discard
@@ -197,7 +203,7 @@ transfer is stored. After a ``clk`` reset the FIFO is empty, ``rc_valid``, ``rc_
 Registers
 =========
 
-Addresses are byte addresses. Address bits 1:0 and the protection bits are ignored.
+Addresses are byte addresses. The protection bits are ignored.
 
 ==========  ===================  ========  ============  ==============================================
 Address     Name                 Access    Reset         Fields
@@ -235,8 +241,8 @@ Access rules
   ``RC_DISCARDS`` is cleared by a write with any strobe set, whatever the data.
 - A write to ``ID``, ``HISTORY_STATUS``, ``UPDATE_COUNT`` or ``ROUND_COUNT`` gets SLVERR and has no
   effect.
-- An access to an unmapped address (0x0034 to 0x3FFF, 0x4800 to 0x7FFF, 0xA000 to 0xFFFF) gets
-  SLVERR, returns 0 and has no effect.
+- An access to an unmapped address (0x0034 to 0x3FFF, 0x4800 to 0x7FFF, 0xA000 to 0xFFFF) or to
+  an address with bits 1:0 not 0 gets SLVERR, returns 0 and has no effect.
 - Every SLVERR read returns 0.
 
 Let ``t`` be the ``clk`` cycle in which the ``clk`` side receives a request. A register write takes
@@ -244,9 +250,10 @@ effect at the end of ``t+1``, and a register read samples its source in ``t+1``.
 re-arm requests and the discard clear reach their units in ``t+2``. A register access takes about 4 to 5
 ``aclk`` cycles from the address and data handshake to the response.
 
-``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` are used straight from the registers, so a write while
-an update runs can give that update the old value in some operations and the new value in others.
-Change them while the estimator is stopped or every cavity is held.
+``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` take effect at once, because the lanes read them
+straight from the registers. A write while an update runs can therefore give that update the old
+value in some operations and the new value in others. Change them while the estimator is stopped or
+every cavity is held.
 
 
 Memory windows
@@ -311,7 +318,7 @@ Access while running
 --------------------
 
 While ``STATUS.running`` is 1, memory accesses are served one at a time in the host access of the
-current slot (slot cycle 209), after that update's last store and before the next update's first
+current slot (slot cycle 167), after that update's last store and before the next update's first
 load. An access can therefore wait up to one slot. While the estimator is stopped or waiting for the
 next round, an access is served at once. Reads are always served.
 
@@ -357,7 +364,8 @@ the update (the first update after a ``clk`` reset has count 0, and held slots d
 records of one reset period are ordered by it. The record is committed in the cycle in which
 ``rf_drive_valid`` is high. Its first entry reaches the SRAMs one cycle later and its second entry
 two cycles later, and once the first entry has been written the second is written even if ``rst_n``
-falls. The write pointer advances by two when the second entry is issued.
+falls. The write pointer advances by two and the record count by one at the end of the commit cycle,
+so a dump that starts in the next cycle already begins at the new pointer.
 
 Freeze, dump and re-arm
 -----------------------
@@ -402,8 +410,9 @@ Beat   ``m_axis_tdata``
 
 ``m_axis_tlast`` is high on beat 511 only. ``m_axis_tvalid`` stays high with stable data and
 ``m_axis_tlast`` until ``m_axis_tready`` is high, and you may hold ``m_axis_tready`` low for as long
-as you like. With ``m_axis_tready`` held high the stream gives two beats in every five cycles, about
-1,280 cycles for a dump. ``HISTORY_STATUS.dumping`` falls in the cycle after the handshake of the last
+as you like. An entry is read only when the previous one has left the transport register, so with
+``m_axis_tready`` held high the stream gives two beats in every six cycles, about 1,540 cycles for a
+dump. ``HISTORY_STATUS.dumping`` falls in the cycle after the handshake of the last
 beat.
 
 Entries that have never been written since power-up are streamed as they stand (undefined). The
@@ -448,8 +457,9 @@ the port falls):
      - Stops at once. SRAM requests already issued complete, so each stored half holds its value from
        before or from after the update. A cavity's covariance can be left torn.
    * - registers
-     - Reset values, so every hold bit is 1 and ``CONTROL.run`` is 0. Reload each cavity's offsets
-       0 to 13 before you clear its hold bit.
+     - Reset values, so every hold bit is 1, ``CONTROL.run`` is 0 and ``UPDATE_COUNT`` and
+       ``ROUND_COUNT`` restart at 0. Reload each cavity's offsets 0 to 13 before you clear its hold
+       bit.
    * - ``clk`` outputs
      - ``rf_drive_valid``, ``rc_valid`` and ``m_axis_tvalid`` low, the data outputs 0. A dump in
        progress ends without ``m_axis_tlast``.
@@ -459,10 +469,12 @@ the port falls):
    * - memories
      - Contents kept. The history ring is frozen as described above.
    * - AXI4-Lite
-     - No ready is raised while the ``clk`` side is in reset. A transfer accepted before, or waiting
-       for its memory access, gets SLVERR with read data 0. A transfer whose response was already on
-       its way when the reset began can end with OKAY or SLVERR. A write that ends with SLVERR here
-       may or may not have taken effect.
+     - No ready is raised while the ``clk`` side is in reset. The front end learns of the reset
+       through a registered signal, so it can still accept a transfer in the two ``clk`` cycles in
+       which the reset takes hold. Such a transfer completes with SLVERR, read data 0, and has no
+       effect. A transfer accepted before, or waiting for its memory access, also gets SLVERR with
+       read data 0. A transfer whose response was already on its way when the reset began can end
+       with OKAY or SLVERR. A write that ends with SLVERR here may or may not have taken effect.
    * - first access after
      - Held off with ready low until the front end sees the ``clk`` side out of reset, 1 to 2
        ``aclk`` cycles after the ``clk`` logic leaves reset, then served normally with OKAY.
@@ -543,6 +555,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - ``clk`` reset during a dump
      - The stream ends without ``m_axis_tlast``.
    * - any access while the ``clk`` side is in reset
-     - Held off, or SLVERR if already accepted (a write may or may not have taken effect).
+     - Held off, or SLVERR if already accepted (a write may or may not have taken effect). A
+       transfer accepted in the two ``clk`` cycles in which the reset takes hold gets SLVERR.
    * - transfer in flight at an ``aclk`` reset
      - No response, and the write may or may not take effect.

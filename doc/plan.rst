@@ -117,7 +117,9 @@ Update count
 ~~~~~~~~~~~~
 
 The update count of an update is the number of updates performed before it since the last ``clk``
-reset (the first has count 0), 25 bits wide and wrapping. Held cavities are not counted.
+reset (the first has count 0), 25 bits wide and wrapping. Held cavities are not counted. Because a
+``clk`` reset restarts the count at 0, the history ring can hold records of two reset periods with
+overlapping counts.
 
 
 Arithmetic
@@ -177,6 +179,11 @@ The seed table holds 64 entries of 16 bits, computed exactly as
 ``(2 * 2^16 * 128 + d) // (2 * d)`` with ``d = 129 + 2*i``. The RTL keeps every intermediate bit
 (``E`` needs 33 bits).
 
+The branch ``Y >= 1 << 31`` is unreachable. After the two Newton steps ``Y`` lies in
+``[2^30, 2^31)`` for every one of the 2^23 fractions, which was checked exhaustively, so a result
+of exactly ``2^(127-e)`` arises only through the rounding carry. The model keeps the branch as
+written, and the RTL does not build it.
+
 Conversions
 -----------
 
@@ -191,8 +198,8 @@ Units
 =====
 
 The lane count ``LANES`` (1 to 3, default 2) is the one sizing parameter. The register file has
-``2*LANES + 1`` read ports and ``LANES + 1`` write ports. Cell counts are the planned estimates
-before scan and repair, and are replaced by the first synthesis figures.
+``2*LANES + 1`` read ports and ``LANES + 1`` write ports. The cell counts in the table are the
+planned estimates before scan and repair. The synthesis of run P3 is given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +211,8 @@ before scan and repair, and are replaced by the first synthesis figures.
      - Planned cells
    * - ``kf_register_file``
      - ``u_register_file``
-     - 32 x 32-bit flops, read and write ports, write-through, one clock gate per entry
+     - 32 x 32-bit flops, one-hot read selects, write ports, write-through, one clock gate per
+       entry
      - 7,500
    * - ``kf_lane``
      - ``u_lane[0]`` to ``u_lane[LANES-1]``
@@ -220,7 +228,7 @@ before scan and repair, and are replaced by the first synthesis figures.
      - 2,200
    * - ``kf_sequencer``
      - ``u_sequencer``
-     - slot and round control, schedule ROM (``u_schedule_rom``), host access
+     - slot and round control, schedule ROM (``u_schedule_rom``), read select decode, host access
      - 4,000
    * - ``kf_sample_port``
      - ``u_sample_port``
@@ -263,6 +271,11 @@ before scan and repair, and are replaced by the first synthesis figures.
      -
      - about 31,000
 
+Run P3 synthesized the two-lane design into 35,917 cells (27,662 logic cells, 5,490 flops,
+63 clock gates, 2,694 ABC buffers, 3 tie cells and the 5 SRAMs) with 572,679 um2 of standard cells.
+``kf_register_file`` has 9,831 of these cells and 136,948 um2. The floorplan removes the ABC
+buffers again (see `Die size`_).
+
 The multiplier and the reciprocal share the sub-modules ``kf_booth_rows`` and
 ``kf_carry_save_tree``, and the adder uses ``kf_leading_zeros``. Synthesis flattens every module
 except ``kf_register_file``, which stays a separate instance through the routed netlist, so its cell
@@ -276,10 +289,19 @@ Register file
 -------------
 
 The register file holds the active cavity's 6 states and 21 covariance entries and 5 temporaries.
-Entries have no reset. Reads are combinational from the address, with write-through, so a read of an
-entry that a write port writes in the same cycle returns the written data. If two write ports write
-one entry, the higher port index wins (the schedule never does this). Each entry is clocked through
-its own ``kf_clock_gate`` (``gen_entry[e].u_clock_gate``), enabled when any write port addresses it.
+Entries have no reset. Each read port picks its entry through an AND-OR of the 32 entries under a
+one-hot select (``read_select``). The sequencer decodes the select from the next ROM word and
+registers it beside the read address, so the select of cycle ``t`` equals ``1 << read_address`` in
+``t``, and an assertion in the top checks this. The binary read address is used only for the
+write-through compare, so a read of an entry that a write port writes in the same cycle returns the
+written data. If two write ports write one entry, the higher port index wins (the schedule never
+does this). Each entry is clocked through its own ``kf_clock_gate`` (``gen_entry[e].u_clock_gate``),
+enabled when any write port addresses it.
+
+The enable, address and data of every write port come straight from flops, because they feed the
+write-through compare of every read port. Write port ``LANES`` takes ``load_destination`` as its
+address for every load source. For reciprocal results the schedule writes the reciprocal's
+destination into that field, and an assertion checks that the two agree.
 
 ==========================  ============================  ==============================================
 Port (two lanes)            Used by                       Carries
@@ -330,14 +352,16 @@ Code  Aux source                   Code  Aux source
 6     gain I word, low half
 ====  ===========================  ====  ==================================
 
-``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` reach the lanes straight from the control registers.
+``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` reach the lanes straight from the control registers
+(``kf_aux_select`` reads them with no copy in between), so a write takes effect at once, also in the
+middle of an update.
 
 Reciprocal and converters
 -------------------------
 
 ``kf_reciprocal`` takes its operand from the shared read port in cycle ``t`` and returns the
 result and the fault pulse in cycle ``t+11``, when the result is written through write port
-``LANES``. It handles one operand at a time. A start in ``t+1`` to ``t+10`` is ignored, so the
+``LANES`` to the entry named by ``load_destination``. It handles one operand at a time. A start in ``t+1`` to ``t+10`` is ignored, so the
 schedule never issues one there.
 
 ``kf_int_to_float`` and ``kf_float_to_int`` are combinational and are registered by
@@ -355,7 +379,8 @@ lane, the issue, operand selects, sign flips, read addresses, aux source and des
 the shared resources the shared read address, the load source and destination, the state and gain
 SRAM requests, the snapshot, the sample conversions, the reciprocal start, the drive load and send,
 the bin load, the detuning push, the history captures and commit, and the last step. Every control
-output comes from the microinstruction register or registers behind it.
+output comes from the microinstruction register, from flops loaded beside it (the one-hot read
+selects and the load source) or from registers behind it.
 
 The ROM ``rtl/kf_schedule_rom.sv`` is generated by ``model/schedule.py`` from the operation order
 above, for each lane count, and is never edited. The generator is a list scheduler that allocates
@@ -371,23 +396,25 @@ between the starts of successive rounds (below the natural length, rounds run ba
 that ``T`` is constant in operation.
 
 What each lane count buys is shown by the generator's table (``python3 model/schedule.py`` on the
-committed schedule). The update runs from its first state load to its drive output, and the slot
-adds two cycles for the host access.
+committed schedule). The update counts the cycles from its first state load request to its drive
+output, both included. A slot is the ROM steps plus two cycles, one for the ROM look-up of the first
+step and one for the host access.
 
 =====  =========  =========  ======  ====  =====  ============
 Lanes  Lane ops   ROM steps  Update  Slot  Round  Peak entries
 =====  =========  =========  ======  ====  =====  ============
-1      199        259        258     261   2,088  32
-2      199        208        207     210   1,680  30
-3      199        201        201     203   1,624  31
+1      199        220        212     222   1,776  32
+2      199        166        166     168   1,344  31
+3      199        164        164     166   1,328  32
 =====  =========  =========  ======  ====  =====  ============
 
-The second lane shortens the round by 20% (2,088 to 1,680 cycles), and the third by 3% more,
-because the update is bound by its dependency chain and its 27 serial loads rather than by issue
-slots. With unlimited lanes the dependency chain alone is 137 cycles. Two lanes are therefore
-kept. At 120 MHz a round of 1,680 cycles updates every cavity at 71 kHz, against the required
-35 kHz (3,400 cycles). The testbench's workload run measures the update and round lengths at the
-ports (figures ``update_cycles`` and ``round_cycles``, goals 420 and 3,400).
+The second lane shortens the round by 24% (1,776 to 1,344 cycles), and the third by only 1% more,
+because with two lanes the update is already close to the length of its dependency chain. A shorter
+update would need an operation order with shorter chains, not more lanes, so two lanes are kept. At
+120 MHz a round of 1,344 cycles updates every cavity at 89 kHz, against the required 35 kHz
+(3,400 cycles). The testbench's workload run measures both at the ports. Its figure
+``update_cycles`` is the interval between successive drive outputs, which is the slot length, and
+``round_cycles`` the interval between the drive outputs of cavity 0 (goals 420 and 3,400).
 
 
 Memories
@@ -455,7 +482,7 @@ through ``reset_meta`` and ``reset_sync`` to ``early_reset_n`` two cycles later,
 ``reset_delay`` to ``reset_n`` one cycle after that. The SRAM enables are cleared by
 ``early_reset_n``, and every other flop with a reset uses ``reset_n`` on its asynchronous reset
 pin. In ``scan_mode`` both outputs follow the port. Because assertion is synchronized, the clock
-must run while the port is low, for at least four cycles.
+must run while the port is low, for at least four cycles, or the reset never reaches the logic.
 
 Each domain's reset state reaches the other as a registered signal (``clk_reset`` and
 ``aclk_reset``), and the registers that feed the other domain are reset synchronously, so no
@@ -482,9 +509,14 @@ Scan is full. Every flop becomes a scan flop, stitched by the flow into eight ch
 no chain crosses a domain. The RTL declares the scan ports and ties ``scan_out`` low. Clock gates
 are ``sg13g2_slgcp_1`` behind ``kf_clock_gate`` (instance ``u_cell``), with ``SCE`` on
 ``scan_en``. The gate samples its enable while the clock is low, so the enable must meet setup to
-the rising edge at the gate. ``scan_mode`` routes the reset ports past the synchronizers. The flow
-reads the functional constraints with ``scan_en`` and ``scan_mode`` left free, so the shift paths
-also get hold repair.
+the rising edge at the gate. ``scan_mode`` routes the reset ports past the synchronizers.
+
+The flow reads the functional constraints with ``scan_en`` and ``scan_mode`` left free, so the
+shift paths also get hold repair. Its own constraints (``constraints/kenmare_kf.flow.sdc``) give
+``scan_en`` a zero input delay, which leaves the whole ``clk`` period to the buffer tree that
+reaches every scan flop. This is still tighter than both modes, because ``func`` holds ``scan_en``
+at 0 and ``shift`` gives it 20 ns of 40 ns. The sign-off constraints keep the budgets of the table
+under `Port budgets`_.
 
 
 Timing
@@ -504,7 +536,7 @@ Interface              Clock   Budget          Left inside   Registers
 =====================  ======  ==============  ============  =============================================
 RF samples (in)        clk     5.4 ns          2.68 ns       capture flops at the west pins, no logic
 RF drive (out)         clk     5.4 ns          2.68 ns       output flops at the west pins
-Resonance controller   clk     3.7 ns          4.38 ns       FIFO head flops, ``rc_ready`` into the FIFO
+Resonance controller   clk     3.7 ns          4.38 ns       FIFO head flops, ``rc_ready`` into the FIFO control
 AXI4-Stream            clk     3.3 ns          4.78 ns       stream flops, ``m_axis_tready`` into control
 AXI4-Lite              aclk    8.3 ns          8.12 ns       front-end flops
 Scan, func             own     50% of period   3.92 ns       ``scan_*`` of the ``clk`` chains
@@ -518,11 +550,16 @@ pins. The 65% budget leaves no room for logic on either side, so conversion alwa
 inward. Each port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The reset ports are bounded
 to one ``clk`` period to the first synchronizer flop, with no hold check.
 
+``rc_ready`` is the one input that drives logic before its first flop. It enters the FIFO's pop
+decision in the cycle in which it is sampled, and from there the slot valid bits, the enables of the
+eight slot clock gates and the increment of the discard counter. These paths must fit in the 4.38 ns
+left by the budget.
+
 Internal paths
 --------------
 
 A lane stage has about 7.9 ns (the period less uncertainty and flop overhead). The planned stage
-depths are 4.5 to 6.5 ns, and the register file read path, address flop to operand register, about
+depths are 4.5 to 6.5 ns, and the register file read path, select flop to operand register, about
 4.9 ns. Paths between ``clk`` and ``aclk`` have 8.333 - 0.75 = 7.58 ns.
 
 SRAM paths
@@ -547,8 +584,16 @@ At the slow corner the 512x64 macro's clock-to-output is 6.4 to 6.7 ns and the 2
   input registers.
 
 The SRAM branch must therefore be at least 1.1 ns early at the slow corner and at least 0.6 ns at the
-fast corner. The register tree's insertion delay is planned at about 2.3 ns at the slow corner, and
-the ``clk`` and ``aclk`` trees are balanced to within 0.3 ns.
+fast corner (``SRAM_CLOCK_LEAD``), and the ``clk`` and ``aclk`` trees are balanced to within 0.3 ns.
+The register tree's insertion delay was planned at about 2.3 ns at the slow corner. The clock tree of
+run P2 met both limits:
+
+======  ===================  ===================  ============  =========  ==============
+Corner  ``clk`` registers    ``aclk`` registers   Latest SRAM   SRAM lead  ``aclk`` - clk
+======  ===================  ===================  ============  =========  ==============
+slow    3.083 ns             3.109 ns             1.262 ns      1.821 ns   0.026 ns
+fast    1.390 ns             1.303 ns             0.568 ns      0.823 ns   -0.087 ns
+======  ===================  ===================  ============  =========  ==============
 
 
 Floorplan
@@ -557,50 +602,69 @@ Floorplan
 Die size
 --------
 
-The core is sized from the first synthesis at 53% utilization, counting standard cells and macros
-as OpenROAD's floorplan and sign-off do, at an aspect ratio of 1.4:1. ``flow/floorplan.tcl``
-derives it from the netlist it reads. Until the first synthesis of the whole design, the plan is:
+``flow/floorplan.tcl`` sizes the core from the netlist it reads. It adds up the standard cells and
+the macros as OpenROAD's floorplan and sign-off count them, divides by the starting utilization of
+53% (``CORE_UTILIZATION``) and takes an aspect ratio of 1.4:1 (``CORE_ASPECT_RATIO``). The width is
+rounded up to whole sites (0.48 um) and the height to whole rows (3.78 um). The 20 um margin
+(``CORE_MARGIN``) is also rounded up to whole sites and rows, so the tracks and rows share the die
+origin. For the netlist of run P3 the floorplan stage gives:
 
-=================================================  ==================
-Item                                               Planned
-=================================================  ==================
-standard cells                                     about 530,000 um2
+=================================================  ===========================
+Item                                               Run P3 netlist
+=================================================  ===========================
+standard cells (35,912 instances)                  572,879 um2
 SRAMs (3 x 784.48 x 118.78 + 2 x 784.48 x 191.34)  579,746 um2
-core at 53%                                        2.09 mm2
-core at 1.4:1, width x height                      1,712 x 1,225 um
-die, with 20 um margin on whole sites and rows     1,752 x 1,270 um
-=================================================  ==================
+core area at 53%                                   2,174,764 um2
+core height, rounded up to 330 rows                1,247.40 um
+core width, rounded up to 3,636 sites              1,745.28 um
+starting utilization                               52.9%
+margin, 42 sites and 6 rows                        20.16 um and 22.68 um
+die                                                1,785.60 x 1,292.76 um
+=================================================  ===========================
+
+The cell area is counted before the ABC buffers are removed and before the tie cells are split, so
+the core is sized with some spare room. The floorplan then removes the 2,694 ABC buffers, because
+repair sizes the nets afresh. The three synthesized tie cells are split into local tie cells, each
+serving up to eight pins within 5 um. Most of their loads are the unused reset pins of flops without
+reset, and in this floorplan the split gave 754 tie-low and 3,576 tie-high cells. After repair and
+detailed placement run P3 has 44,750 cells with 723,107 um2 of standard cells, and with the SRAMs
+the core is 59.8% full.
 
 SRAM column
 -----------
 
 The SRAMs are 784.48 um wide strips that block Metal1 to Metal4 and carry every signal pin on one
-long edge. They stand in one column flush with the east edge of the core, so no logic path has to
-cross a macro. From north to south:
+long edge. They stand in one column flush with the east edge of the core (x = 980.96 to
+1,765.44 um), so no logic path has to cross a macro. ``flow/macros.tcl`` stacks them from the south,
+each pin edge on a row boundary. From north to south:
 
 ===================  ===========  ===========  ==================================================
 SRAM                 Orientation  Pins face    Channel
 ===================  ===========  ===========  ==================================================
-gain I               R0           south        shared with gain Q, 2 x 40 um
+gain I               R0           south        shared with gain Q, 83.16 um
 gain Q               MX           north        shared with gain I
-state                MX           north        own, 40 um, under the back edge of gain Q
-history 0            R0           south        shared with history 1, 2 x 40 um
+state                MX           north        own, 43.02 um, under the back edge of gain Q
+history 0            R0           south        shared with history 1, 83.16 um
 history 1            MX           north        shared with history 0, at the south edge of the core
 ===================  ===========  ===========  ==================================================
 
-Each channel depth is rounded up to whole rows (3.78 um), so a pin edge lies on a row boundary.
-The strip between the back edges of the state and history 0 memories is blocked. The column is
-739 um of macros, 83 + 83 + 42 um of channels and the halos, about 960 um of the 1,225 um core
-height. Placement density is capped at 50% in the channels and in their mouths (80 um west of the
-column), so the SRAM buses can leave westward. The SRAMs keep a 4 um halo.
+A channel is at least 40 um deep (``CHANNEL_DEPTH``) for each pin edge that faces into it. The
+depths are rounded up to whole rows, and the row snapping of the state memory's pin edge makes its
+channel 43.02 um. The 8.14 um strip between the back edges of the state and history 0 memories is blocked. The
+column is 739.02 um of macros, 209.34 um of channels, the blocked strip and the offset to the first
+row boundary, 958.68 um of the 1,247.40 um core height in all, so 288.72 um are left above it.
+Placement density is capped at 50% (``CHANNEL_DENSITY``) in the channels and in their mouths (80 um
+west of the column), so the SRAM buses can leave westward. The SRAMs keep a 4 um halo
+(``MACRO_HALO``).
 
-West of the column the logic region is about 928 x 1,225 um, and about 784 x 265 um lie above the
-column. 530,000 um2 of cells in these 1.34 mm2 give a local density near 40%, which leaves room for
-the register file's read muxes and write buses. The register file sits at the centre of the logic
-region with a lane on each side, the reciprocal and sequencer beside them. The sample port lies
-along the west edge, the resonance port under its pins on the north edge, the AXI4-Lite front end
-and control registers in the south-west, and the history readout and stream registers by the south
-edge near the history memories.
+West of the column the logic region is 960.80 x 1,247.40 um, and 784.48 x 288.72 um lie above the
+column, 1.42 mm2 in all. The 572,879 um2 of synthesized cells give a local density of 40% there, and
+the 723,107 um2 placed in run P3 give 51%, which leaves room for the register file's read selects
+and write buses. The register file sits at the centre of the logic region with a lane on each side,
+the reciprocal and sequencer beside them. The sample port lies along the west edge, the resonance
+port under its pins on the north edge, the AXI4-Lite front end and control registers in the
+south-west, and the history readout and stream registers by the south edge near the history
+memories.
 
 Pins
 ----
@@ -616,7 +680,7 @@ south  209    Metal2  2.88 um  AXI4-Lite channels from the south-west corner, cl
                                AXI4-Stream ending at the mouth of the history channel
 =====  =====  ======  =======  ===========================================================================
 
-The south edge west of the column is about 928 um long and the south groups need about 740 um with
+The south edge west of the column is 960.80 um long, and the south groups need about 740 um with
 their gaps. Signals are routed on Metal2 to Metal5.
 
 Power grid
@@ -626,7 +690,7 @@ Power grid
 Layer              Direction    Width         Pitch        Role
 =================  ===========  ============  ===========  ==============================================
 Metal1             horizontal   0.44 um       row          rails on the standard cell rows
-Metal5             horizontal   2.0 um        100.8 um     straps across the core
+Metal5             horizontal   2.0 um        98.28 um     straps across the core
 Metal5 (SRAMs)     horizontal   2.0 um        18.9 um      straps over each SRAM's Metal4 supply pins
 TopMetal1          vertical     2.2 um        75.6 um      straps, the block's supply pins
 =================  ===========  ============  ===========  ==============================================
@@ -650,13 +714,21 @@ arithmetic and reference model                    ``python3 model/test_fp32.py``
 schedule replay, peak entries, update and round   ``python3 model/schedule.py --check``
 arithmetic units against the model                ``tests/unit/run``
 top-level testbench                               sign-off's bench check, runs ``workload``,
-                                                  ``resets``, ``host``, ``history``, ``resonance``,
-                                                  ``numeric``
-no asynchronous reset on SRAM input registers     ``make check-sram-inputs``
+                                                  ``resets`` (two), ``host`` (two), ``history``,
+                                                  ``resonance``, ``numeric`` (with the
+                                                  ``extremes`` scenario after a ``clk`` reset),
+                                                  ``timing``
+no asynchronous reset on SRAM input registers     ``make check-sram-inputs``, and sign-off shows
+                                                  it failing on a netlist with a reset on the state
+                                                  SRAM's address register
+                                                  (``signoff/faults/sram_address_reset.patch``)
 floorplan, pins, macros, scan chains, layers      ``make check-floorplan``
 constraints and taps on the placed design         ``make test-early``
-SRAM clock offset at both corners                 planned
-scan shift through every chain                    planned
-four-state reset simulation                       planned
-register file area share and port slack           planned
+four-state reset simulation of the RTL            ``make check-reset``
+scan shift through every chain                    ``make check-scan-shift`` (placed database),
+                                                  ``make signoff`` (final database)
+SRAM clock lead and ``clk`` to ``aclk`` balance   ``make check-sram-clock`` on the clock tree
+at both corners                                   database, ``make signoff`` on the final one
+register file area share and port slack           ``make register-file-report``, ``make signoff``
+                                                  on the final database
 ================================================  ==================================================
