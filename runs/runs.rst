@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design at the slow corner (1.08 V, 125 C) with the
+specification's uncertainty and 5% derates, two lanes, five SRAMs. Slack before the clock tree is
+with ideal clocks and placement parasitics. A record of each run that decided something is in this
+folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - P1 (``p1_abc_script.rst``)
+     - before the first commit
+     - placement, three ABC scripts
+     - -0.556 (default script)
+     - -2.7
+     - not run
+     - not run
+     - not run
+     - 1,222,730 (with SRAMs)
+     - 41,289
+   * - P2 (``p2_first_placement.rst``)
+     - 50de904
+     - clock tree
+     - -0.350 placed, -0.581 after the tree
+     - -0.63 placed
+     - +0.045 after the tree
+     - 0 (trial global route)
+     - not run
+     - 736,619
+     - 42,849
+   * - P3 (``p3_rtl_timing.rst``)
+     - e873b21
+     - placement
+     - -0.022
+     - -0.02
+     - not run
+     - 9 (trial global route)
+     - not run
+     - 723,107
+     - 44,750
+   * - P4 (``p4_clock_tree.rst``)
+     - e873b21
+     - clock tree
+     - -0.333
+     - not recorded
+     - +0.040
+     - 9 (trial global route)
+     - not run
+     - 723,107 before the tree
+     - 44,750 before the tree
