@@ -276,6 +276,14 @@ Run P3 synthesized the two-lane design into 35,917 cells (27,662 logic cells, 5,
 ``kf_register_file`` has 9,831 of these cells and 136,948 um2. The floorplan removes the ABC
 buffers again (see `Die size`_).
 
+The lane count was set at the first synthesis. Without ABC buffers it gives 23,712 cells with one lane,
+31,701 with two and 40,428 with three (RTL of run P2). Two lanes come nearest the planned 31,000
+synthesized cells, and the throughput figures of the specification are stated for two lanes, so
+``LANES`` stays at 2. The plan's 32,000 placed cells allowed about 1,000 cells for scan and repair.
+Placement adds about 9,000 buffers (most on the scan enable, reset and register-file select nets) and
+one tie cell for each unused flop reset pin, so the placed count is corrected to about 45,000 (run
+P4), well inside the specification's ceiling of 64,000. No logic was added or removed to move it.
+
 The multiplier and the reciprocal share the sub-modules ``kf_booth_rows`` and
 ``kf_carry_save_tree``, and the adder uses ``kf_leading_zeros``. Synthesis flattens every module
 except ``kf_register_file``, which stays a separate instance through the routed netlist, so its cell
