@@ -23,6 +23,37 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 
+# Split every clock net over 8 loads into groups of 8 behind buffers of their own. The tree
+# builder leaves the root of a small gated branch driving all its sinks (16 on one history gate).
+proc split_wide_clock_nets {port} {
+  set count 0
+  dict for {name loads} [clock_net_loads $port] {
+    if {$loads <= 8} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $x $y [get_pins [$iterm getName]]]
+      }
+    }
+    set sinks [lsort -integer -index 1 [lsort -integer -index 0 $sinks]]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+      set group [lrange $sinks $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set buffer clock_split_${port}_$count
+      insert_buffer -net [get_nets $name] -load_pins [lmap sink $group {lindex $sink 2}] \
+        -buffer_cell sg13g2_buf_4 -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [microns $x] [microns $y]]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Place a buffer at a point and drive it from a net; returns the buffer's output net
 proc add_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -144,6 +175,10 @@ while {1} {
 }
 layout_log "$added delay cells at the clock roots"
 read_constraints
+
+set split [expr {[split_wide_clock_nets clk] + [split_wide_clock_nets aclk]}]
+layout_log "$split buffers split clock nets over 8 loads"
+estimate_parasitics -placement
 
 # Legalize the tree and repair with the tree's latencies
 detailed_placement

@@ -30,6 +30,18 @@ SRAM_CLOCK_LEAD ?= 1.1 0.6
 
 # Routing and finish
 FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Capacity that global route leaves free on each layer. Metal2 and Metal3 carry the SRAM channels'
+# traffic, and more reserve there left too little room for the routes out of the channels.
+ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
+# Slack that timing repair at global route aims for, in ns; it runs only when a corner fails
+ROUTE_SETUP_MARGIN ?= 0.0
+ROUTE_HOLD_MARGIN ?= 0.05
+DETAIL_ROUTE_ITERATIONS ?= 40
+# ECO on the routed database: auto repairs when the extracted block fails timing or
+# electrical limits, on repairs to the margins below in any case, off passes the database on
+ECO ?= auto
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
 
 LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST \
   FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
@@ -74,18 +86,69 @@ $(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb,place,PLACE_ST
 $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,cts))
 
 # Routing
-$(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb,route,ROUTE_STEP=global))
-$(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb,route,ROUTE_STEP=detail))
+# These stages take their own settings as extra environment, so the earlier stages' stamps stay put.
+ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)
+ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES)
+$(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV)))
+$(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
+
+# ECO on the routed database, which passes it on unchanged when nothing fails
+$(eval $(call layout_stage,4_2_eco,$(LAYOUT_DIR)/4_route.odb flow/lib/routing.tcl,eco,$(ECO_ENV)))
 
 # Finish
-$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_route.odb flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
+FINISH_OUTPUTS = $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/$(DESIGN_NAME).gds \
+  $(LAYOUT_DIR)/5_final.slow.spef $(LAYOUT_DIR)/5_final.fast.spef
+$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_2_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
 
-.PHONY: floorplan place place-check cts route finish layout-clean
+$(FINISH_OUTPUTS): $(LAYOUT_DIR)/5_final.odb
+	@test -f $@ || { echo "layout: $@ is missing; remove $(LAYOUT_DIR)/5_final.inputs to finish again"; exit 1; }
+
+# Hand-off views
+# Each Liberty model is written in a session with only its own corner loaded.
+VIEW_DIR ?= build/views
+VIEW_FILES = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).v \
+  $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib \
+  $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef \
+  $(VIEW_DIR)/$(DESIGN_NAME).func.sdc $(VIEW_DIR)/$(DESIGN_NAME).shift.sdc
+VIEW_RUN = env $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC) $(OPENROAD_RUN) flow/views.tcl
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/5_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
+	@echo "views: $(notdir $@) (log in $(LAYOUT_LOGS)/views_abstract.log)"
+	@$(VIEW_RUN) VIEW_CORNER=abstract > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.%.spef flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
+	@echo "views: $(notdir $@) (log in $(LAYOUT_LOGS)/views_$*.log)"
+	@$(VIEW_RUN) VIEW_CORNER=$* > $(LAYOUT_LOGS)/views_$*.log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_LOGS)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/5_final.%.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/$(DESIGN_NAME).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/5_final.v
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_NAME).%.sdc: constraints/$(DESIGN_NAME).%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+.PHONY: floorplan place place-check cts route eco finish layout-clean
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place-check: $(LAYOUT_DIR)/2_2_stitched.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
+eco: $(LAYOUT_DIR)/4_2_eco.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 
 layout-clean:

@@ -59,3 +59,13 @@ folder under the run's name.
      - not run
      - 723,107 before the tree
      - 44,750 before the tree
+   * - P5 (``p5_global_route.rst``)
+     - 595d648
+     - global route, failed
+     - not reported
+     - not reported
+     - not reported
+     - 2 (Metal5, over the register file)
+     - not run
+     - as P4
+     - as P4

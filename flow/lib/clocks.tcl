@@ -1,38 +1,26 @@
 # Clock tree queries
 
-# Mean clock arrival, midway between early and late, over the register clock pins of one clock
+# Mean clock arrival of a clock's registers at one corner, in ns. This is the measure that the
+# port budgets count from, taken from the sign-off helpers that the SDC sources.
 proc register_arrival {clock scene} {
-  sta::find_timing_cmd 0
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $master] || [string match *gcp* $master]} {
-      continue
-    }
-    set late [get_property -scene $scene $pin arrival_max_rise]
-    set early [get_property -scene $scene $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
-      continue
-    }
-    set sum [expr {$sum + ($late + $early) / 2.0}]
-    incr count
+  if {[info commands mean_clock_arrival] eq ""} {
+    fail "mean_clock_arrival is missing; the SDC must source the sign-off helpers"
   }
-  if {$count == 0} {
-    fail "no register of $clock has a clock arrival"
-  }
-  return [expr {$sum / $count}]
+  return [mean_clock_arrival $clock $scene]
 }
 
-# Latest clock arrival over the SRAM clock pins
+# Latest clock arrival over the SRAM clock pins at one corner, in ns, midway early to late
 proc sram_arrival {scene} {
-  sta::find_timing_cmd 0
   set latest ""
   dict for {role inst} [sram_instances] {
     set pin [get_pins [$inst getName]/A_CLK]
-    set late [get_property -scene $scene $pin arrival_max_rise]
-    if {$latest eq "" || $late > $latest} {
-      set latest $late
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $scene]} {
+      fail "[$inst getName]/A_CLK has no clk arrival at $scene"
+    }
+    set arrival [sta::time_sta_ui [dict get $times clk $scene]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
     }
   }
   return $latest

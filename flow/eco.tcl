@@ -1,0 +1,119 @@
+# Routed ECO
+
+source [file join [file dirname [info script]] lib common.tcl]
+source [file join [file dirname [info script]] lib routing.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_route
+set block [ord::get_db_block]
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Judge the routed block on extracted parasitics
+set spef_prefix [file join $::layout_dir 4_route]
+extract_corners $spef_prefix
+set figures [timing_summary "routed"]
+set electrical [electrical_violations [report_file eco.electrical.rpt]]
+layout_log "$electrical slew, capacitance and fanout violations"
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set failing [expr {[worst_slack $figures setup] < 0 || [worst_slack $figures hold] < 0 || $electrical > 0}]
+if {$::env(ECO) eq "off" || ($::env(ECO) eq "auto" && !$failing)} {
+  layout_log "no ECO (ECO=$::env(ECO)), the routed database passes through"
+  save_stage 4_2_eco
+  exit
+}
+
+# Route globally again, so the nets that the repair changes are estimated from global routes.
+# Every other net keeps its wires and its extracted parasitics.
+global_route_checked [report_file eco.congestion_initial.rpt]
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef_prefix.$scene.spef
+}
+
+# Record cells and connections, so the nets that the repair touches can be found afterwards
+proc netlist_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Take the fill out, so the repair and the legalizer have free sites
+remove_fillers
+lassign [netlist_snapshot] cells_before nets_before
+global_route -start_incremental
+
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {[worst_slack $figures setup] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {[worst_slack $figures hold] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+detailed_placement
+
+# Destroy the wires of every net whose connections changed or that reaches a moved,
+# resized or new cell, so the detailed router routes it again
+lassign [netlist_snapshot] cells_after nets_after
+set touched [dict create]
+dict for {name connections} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $connections} {
+    dict set touched $name 1
+  }
+}
+set changed 0
+dict for {name cell} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} {
+    continue
+  }
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+layout_log "$changed cells added, moved or resized, [dict size $touched] nets touched, $destroyed wires destroyed"
+
+file delete [report_file eco.congestion.rpt]
+global_route -end_incremental -congestion_report_file [report_file eco.congestion.rpt]
+check_congestion_report [report_file eco.congestion.rpt]
+timing_summary "after the repair, estimated"
+
+# Fill again and route the touched nets
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route_checked [report_file eco.drc.rpt]
+repair_routed_antennas [report_file eco.antennas.rpt] [report_file eco.drc.rpt]
+
+# Check the routed design
+check_routed_nets
+check_placement -verbose -report_file_name [report_file eco.check_placement.rpt]
+check_supply_pins
+save_stage 4_2_eco

@@ -1,0 +1,170 @@
+# Routing checks and figures
+
+# Run the global router and fail on any overflow; returns usage, overflow and wire length
+proc global_route_checked {report args} {
+  utl::teeStringBegin
+  set status [catch {global_route -allow_congestion -congestion_report_file $report -verbose {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    fail "global route stopped: $message"
+  }
+  if {![regexp {\nTotal +[0-9]+ +[0-9]+ +([0-9.]+)% +([0-9]+) / +([0-9]+) / +([0-9]+)} $text \
+      -> usage - - overflow]} {
+    fail "global route printed no congestion table"
+  }
+  if {![regexp {Total wirelength: ([0-9]+) um} $text -> length]} {
+    fail "global route printed no wire length"
+  }
+  layout_log "global route: $usage% of the derated capacity, overflow $overflow, $length um of wire"
+  if {$overflow > 0} {
+    fail "global route overflows by $overflow (see $report)"
+  }
+  return [dict create usage $usage overflow $overflow length $length]
+}
+
+# Fail if an incremental global route left congestion. The router writes its congestion
+# report only when some edge overflows.
+proc check_congestion_report {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    fail "incremental global route overflows (see $report)"
+  }
+}
+
+# Log and return worst and total slack at each corner, with the count of failing endpoints
+proc timing_summary {label} {
+  set figures [dict create]
+  foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    foreach {check min_max} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $handle $min_max]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle $min_max]]
+      dict set figures $scene $check [list $worst $total]
+    }
+  }
+  foreach check {setup hold} {
+    set min_max [expr {$check eq "setup" ? "max" : "min"}]
+    set count [sta::endpoint_violation_count $min_max]
+    dict set figures $check count $count
+    lassign [dict get $figures slow $check] slow_worst slow_total
+    lassign [dict get $figures fast $check] fast_worst fast_total
+    layout_log [format "%s %s: WNS %.3f / %.3f ns, TNS %.2f / %.2f ns (slow / fast), %d failing endpoints" \
+      $label $check $slow_worst $fast_worst $slow_total $fast_total $count]
+  }
+  return $figures
+}
+
+# Worst slack of a check over both corners
+proc worst_slack {figures check} {
+  return [expr {min([lindex [dict get $figures slow $check] 0], [lindex [dict get $figures fast $check] 0])}]
+}
+
+# Report and count slew, capacitance and fanout violations. The counting commands crash
+# unless report_check_types has run first in the session.
+proc electrical_violations {report} {
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+    [sta::max_fanout_violation_count]}]
+}
+
+# Fail on any signal net with pins but no wire
+proc check_routed_nets {} {
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr open
+      if {$open <= 10} {
+        puts "  [$net getName] has no wire"
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open nets are not routed"
+  }
+  layout_log "every signal net is routed"
+}
+
+# Run the antenna check into a report; returns the number of nets that break the rules
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  return [ant::antenna_violation_count]
+}
+
+# Route in detail and fail unless the router ends without violations
+proc detailed_route_checked {report} {
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    fail "detailed route stopped: $message"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {![regexp {Total wire length = ([0-9.]+) um} $text -> length] ||
+      ![regexp {Total number of vias = ([0-9]+)} $text -> vias]} {
+    fail "detailed route printed no wire length"
+  }
+  layout_log "detailed route: $violations violations after the last iteration, $length um of wire, $vias vias"
+  if {$violations > 0} {
+    fail "$violations routing violations remain (see $report)"
+  }
+}
+
+# Extract parasitics and read them at both corners, writing PREFIX.slow.spef and PREFIX.fast.spef.
+# Cuts get the kit's resistances, because the database holds the values that the timing
+# estimates set. The rules are nominal, so the slow and fast views scale capacitance by 1.12
+# and 0.88, the spread of the kit's other rule sets.
+proc extract_corners {prefix} {
+  set layer ""
+  foreach line [split [exec cat $::env(TECH_LEF)] "\n"] {
+    if {[regexp {^LAYER\s+(\w+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^END\s+(\w+)} $line]} {
+      set layer ""
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $prefix.nominal.spef
+  write_spef $nominal
+  foreach {scene scale} {slow 1.12 fast 0.88} {
+    set spef $prefix.$scene.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $spef}]} {
+      fail "$spef has no scaled capacitance unit"
+    }
+    read_spef -corner $scene $spef
+  }
+  file delete $nominal
+}
+
+# Repair the antennas left after detailed routing and route again. The diodes need free
+# sites, so the fill is taken out and put back around them.
+proc repair_routed_antennas {report drc_report} {
+  set antennas [antenna_violations $report]
+  for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    layout_log "antenna repair round $round: $antennas nets"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route_checked $drc_report
+    set antennas [antenna_violations $report]
+  }
+  if {$antennas > 0} {
+    fail "$antennas nets break antenna rules (see $report)"
+  }
+  layout_log "no antenna violations"
+}
