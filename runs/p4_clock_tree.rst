@@ -21,6 +21,18 @@ their flops 3.1 ns after the clock pin at the slow corner, because their roots a
 the SRAMs their lead. The port budgets count from the mean arrival at the registers, so this
 insertion delay does not consume them.
 
+A timing report of the RF interface on this database, with clocks propagated and the flow SDC read
+again after the tree, gives the second review's first case its answer:
+
+::
+
+    rf_drive_i[8] (output)                  5.95    4.87    1.08 (MET)      slow, setup
+    u_sample_port.capture_sample[1]/D      10.54    9.47    1.07 (MET)      slow, setup
+    rf_drive_cavity[1] (output)             1.40    1.54    0.13 (MET)      fast, hold
+
+The output registers are clocked 3.20 ns after the clock pin, yet the 5.4 ns output budget counts from
+the mean register arrival (3.27 ns), so 1.08 ns of slack remain.
+
 The trial global route now uses 44.8% of the capacity (32% in run P2) and leaves 9 overflows near
 the north edge. The one-hot read selects of the register file add about 1.1 m of wire, since 160
 select nets now cross the file where 25 address nets did before.

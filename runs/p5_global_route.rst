@@ -28,4 +28,7 @@ Fix for the next run: pad the register file's cells during global placement (a r
 below the block's, as the plan's risk table foresaw for the file's muxes and write fan-out), so that
 its wiring spreads over more tiles. This is a placement change and needs no RTL change.
 
+The routing scripts were still being written: ``flow/route.tcl`` and ``flow/lib/routing.tcl``
+changed two minutes after the run started, and their committed versions are those of commit 984e52e.
+
 Not checked in this run: detailed routing, antennas and timing after routing.

@@ -60,7 +60,7 @@ folder under the run's name.
      - 723,107 before the tree
      - 44,750 before the tree
    * - P5 (``p5_global_route.rst``)
-     - 595d648
+     - 984e52e (see record)
      - global route, failed
      - not reported
      - not reported
