@@ -28,11 +28,11 @@ at the slow corner with ideal clocks and placement parasitics.
 | `clk` 120 MHz (8.333 ns), setup at the slow corner with OCV | -0.022 ns placed; -0.333 ns after the clock tree | P3, P4 at e873b21 |
 | hold at the fast corner | +0.040 ns after the clock tree | P4, e873b21 |
 | `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints |
-| scan shift at 25 MHz, full scan, 8 chains | 5,490 scan flops in 7 `clk` chains and 1 `aclk` chain, shifted through every chain | `make check-scan-shift`, P4 |
+| scan shift at 25 MHz, full scan, 8 chains | 5,490 scan flops in 7 `clk` chains and 1 `aclk` chain, shifted through every chain; shift-mode timing not yet run | `make check-scan-shift`, P4 |
 | RF 5.4 ns, resonance 3.7 ns, AXI4-Stream 3.3 ns, AXI4-Lite 8.3 ns | constrained from the mean clock arrival; early sign-off passes in both modes | `make test-early`, ec95b1d |
 | clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis, P3 |
 | outline 1.4:1 at 53% starting utilization | core 1745.28 x 1247.40 um (1.399:1), 52.9% | P4, e873b21 |
-| static IR drop 3% per rail | 0.47% (VDD), 0.26% (VSS), estimate at a flat 20% toggle rate | P4, e873b21 |
+| static IR drop 3% per rail | 0.47% (VDD), 0.26% (VSS) of 1.32 V, an estimate at a flat 20% toggle rate on the placed design | P4, e873b21 |
 | update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles (`FIGURE update_cycles`, `round_cycles`) | bench, ec95b1d |
 | about 32,000 placed cells (ceiling 64,000) | 35,917 synthesized, 44,750 placed | P3, P4 |
 | bit-exact against the model | 9 bench runs pass; 29 of 30 and 19 of 20 mutants caught; 99.9% lines, 99.2% branches | bench, ec95b1d |
@@ -40,8 +40,8 @@ at the slow corner with ideal clocks and placement parasitics.
 | routing on Metal2 to Metal5 | global route 40.5% of capacity, 2 overflows over the register file | P5 |
 | DRC, LVS, antenna, extracted timing, power | not run | |
 
-Open items: the register file's routing congestion (run P5), then detailed routing, finish and GDS; the full `signoff run` and `make signoff`; the resonance
-port's `rc_ready` path and the reset recovery path, which fail by 0.33 ns and 0.23 ns after the
+Open items: the register file's routing congestion (run P5), then detailed routing, finish and GDS;
+the full `signoff run` and `make signoff`; the resonance port's `rc_ready` path and the reset recovery path, which fail by 0.33 ns and 0.23 ns after the
 clock tree (run P4); tie cells are still one per unused flop reset pin, although the flow asks
 `repair_tie_fanout` for up to eight. The block is flat, so flat timing across a hierarchy does not
 apply.
