@@ -30,11 +30,14 @@ SRAM_CLOCK_LEAD ?= 1.1 0.6
 
 # Routing and finish
 FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Capacity that global route leaves free on each layer. Metal2 and Metal3 carry the SRAM channels'
-# traffic, and more reserve there left too little room for the routes out of the channels.
-ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
-# Slack that timing repair at global route aims for, in ns; it runs only when a corner fails
-ROUTE_SETUP_MARGIN ?= 0.0
+# Capacity that global route leaves free for the detailed router on each layer. With 0.5 on Metal2
+# and 0.35 on Metal3, global route spent its 50 extra iterations (30 min) and still overflowed over
+# the register file; these values converge in about 4 min with 10% less wire.
+ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
+# Slack that timing repair at global route aims for, in ns. Global route estimates read setup
+# about 0.6 ns worse than the estimates after the tree, so setup is repaired there only where it
+# fails by more than 1 ns, and the rest is left to the ECO stage, which judges extracted parasitics.
+ROUTE_SETUP_MARGIN ?= -1.0
 ROUTE_HOLD_MARGIN ?= 0.05
 DETAIL_ROUTE_ITERATIONS ?= 40
 # ECO on the routed database: auto repairs when the extracted block fails timing or

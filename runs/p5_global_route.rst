@@ -24,9 +24,9 @@ target density, and the one-hot read selects of run P3 put 160 select nets over 
 25 address nets ran before. Metal5 also carries a horizontal supply strap pair every 98.28 um, which
 takes part of that layer's capacity over the file.
 
-Fix for the next run: pad the register file's cells during global placement (a regional density
-below the block's, as the plan's risk table foresaw for the file's muxes and write fan-out), so that
-its wiring spreads over more tiles. This is a placement change and needs no RTL change.
+Two fixes were open: less reserve for the detailed router on the lower layers, so that the file's nets
+stay off Metal5, or padding of the file's cells at global placement. The first one cleared the
+overflow without a placement change (run P6).
 
 The routing scripts were still being written: ``flow/route.tcl`` and ``flow/lib/routing.tcl``
 changed two minutes after the run started, and their committed versions are those of commit 984e52e.

@@ -69,3 +69,13 @@ folder under the run's name.
      - not run
      - as P4
      - as P4
+   * - P6 (``p6_global_route.rst``)
+     - the commit that adds its record
+     - global route, stopped during repair
+     - -0.894 at global route
+     - -70.39 at global route
+     - -0.551 (fast) before repair
+     - 0
+     - not run
+     - as P4
+     - as P4

@@ -12,8 +12,8 @@ SRAMs.
 ![layout](runs/layout.png)
 
 The block is **not signed off**. The RTL, model, testbench, constraints and flow are complete at full
-size, the design is placed and its clock tree built (run P4). Its first global route (run P5) left
-two overflowing tiles over the register file, so detailed routing has not run. No GDS, extracted
+size, the design is placed and its clock tree built (run P4). Its global route converges with no
+overflow (run P6), and detailed routing has not run yet. No GDS, extracted
 timing or full `signoff run` exists yet, so DRC, LVS, antenna, extracted setup and hold, power and
 static drop are unmeasured. The open items are listed below the table. The RTL is not yet
 frozen.
@@ -37,10 +37,10 @@ at the slow corner with ideal clocks and placement parasitics.
 | about 32,000 placed cells (ceiling 64,000) | 35,917 synthesized, 44,750 placed | P3, P4 |
 | bit-exact against the model | 9 bench runs pass; 29 of 30 and 19 of 20 mutants caught; 99.9% lines, 99.2% branches | bench, ec95b1d |
 | register file report | 20.3% of the standard-cell area, worst port slack 0.078 ns (on the clock-tree database) | `runs/register_file.rst`, P4 |
-| routing on Metal2 to Metal5 | global route 40.5% of capacity, 2 overflows over the register file | P5 |
+| routing on Metal2 to Metal5 | global route 33.1% of capacity, no overflow, 4.67 m of wire; detailed route not run | P6 |
 | DRC, LVS, antenna, extracted timing, power | not run | |
 
-Open items: the register file's routing congestion (run P5), then detailed routing, finish and GDS;
+Open items: detailed routing, ECO, finish and GDS;
 the full `signoff run` and `make signoff`; the resonance port's `rc_ready` path and the reset recovery path, which fail by 0.33 ns and 0.23 ns after the
 clock tree (run P4); tie cells are still one per unused flop reset pin, although the flow asks
 `repair_tie_fanout` for up to eight. The block is flat, so flat timing across a hierarchy does not
