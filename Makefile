@@ -24,9 +24,10 @@ export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK
 # A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
 # changes, so make rebuilds a stage when its inputs differ in content, never for a newer date alone.
 # Call as $(call content_stamp,STAMP,FILES,SETTINGS) in the recipe of a FORCE target.
+# Only the files' contents count, not their paths, so a build folder can be moved whole.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new
+	@{ echo '$(strip $(3))'; sha256sum $(2) | cut -d' ' -f1; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 

@@ -195,7 +195,7 @@ the design plan (section Port budgets).
 
 The estimator never waits for this port. A push in a cycle in which all eight places are occupied and
 no transfer happens is discarded. The presented pair and the FIFO are unchanged, and the discard
-counter (``RC_DISCARDS``, 16 bits, saturating at 0xFFFF) is incremented. A push in a cycle with a
+counter (``RC_DISCARDS``, 16 bits, saturating at 0xFFFF) is incremented one ``clk`` cycle later. A push in a cycle with a
 transfer is stored. After a ``clk`` reset the FIFO is empty, ``rc_valid``, ``rc_detune`` and
 ``rc_cavity`` are 0 and the counter is 0.
 
@@ -538,8 +538,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - The value at the end of the current round sets the start of the next one.
    * - innovation fault and a W1C of the same ``STATUS`` bit in one cycle
      - The bit stays set.
-   * - discard and an ``RC_DISCARDS`` clear in one cycle
-     - The counter becomes 1.
+   * - discard in the cycle before an ``RC_DISCARDS`` clear reaches the counter
+     - The counter becomes 1 (the count follows the discard by one cycle).
    * - push into a full FIFO with a transfer in the same cycle
      - The pair is stored.
    * - push into a full FIFO without a transfer

@@ -560,8 +560,8 @@ to one ``clk`` period to the first synchronizer flop, with no hold check.
 
 ``rc_ready`` is the one input that drives logic before its first flop. It enters the FIFO's pop
 decision in the cycle in which it is sampled, and from there the slot valid bits, the enables of the
-eight slot clock gates and the increment of the discard counter. These paths must fit in the 4.38 ns
-left by the budget.
+eight slot clock gates and a one-flop record of a discard, which the discard counter adds a cycle
+later. These paths must fit in the 4.38 ns left by the budget.
 
 Internal paths
 --------------

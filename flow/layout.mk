@@ -18,6 +18,8 @@ SCAN_ASYNC_PORTS ?= rst_n aresetn
 # Placement
 PLACE_DENSITY ?= 0.62
 PLACE_PAD ?= 0
+# Setup margin of the repairs at placement and after the tree, in ns
+PLACE_SETUP_MARGIN ?= 0.3
 LAYOUT_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
 # Clock tree
@@ -50,12 +52,13 @@ LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW L
   FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
   CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_DEPTH CHANNEL_DENSITY MACRO_HALO \
   SRAM_SMALL SRAM_LARGE SCAN_CHAINS SCAN_CHAINS_ACLK SCAN_ASYNC_PORTS \
-  PLACE_DENSITY PLACE_PAD LAYOUT_DONT_USE \
+  PLACE_DENSITY PLACE_PAD PLACE_SETUP_MARGIN LAYOUT_DONT_USE \
   CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD \
   FILL_CELLS SC_GDS MACRO_GDS
 LAYOUT_ENV = $(foreach name,$(LAYOUT_EXPORTS),$(name)='$($(name))')
 LAYOUT_SCRIPTS = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/picture.tcl $(FLOW_SDC) $(FUNC_SDC)
-LAYOUT_SETTINGS = $(foreach name,$(LAYOUT_EXPORTS),$($(name)))
+# The build folder's own name is left out, so that it can be moved without rebuilding
+LAYOUT_SETTINGS = $(foreach name,$(filter-out LAYOUT_DIR,$(LAYOUT_EXPORTS)),$($(name)))
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 # One stage: $(1) database, $(2) input files, the first of them the previous stage's, $(3) script,

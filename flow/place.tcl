@@ -25,13 +25,17 @@ estimate_parasitics -placement
 # Buffer every port, so each port that switches has a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize. repair_design builds the reset fanout from
+# sg13g2_buf_1, which gave 7 ns from the reset flops to the far RESET_B pins at global route:
+# give every buffer of the reset trees a strong drive.
 repair_design -slew_margin 10 -cap_margin 10
+layout_log "[upsize_reset_trees sg13g2_buf_8] reset tree buffers set to sg13g2_buf_8"
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup across both corners with the SDC's derates and uncertainty
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+# Repair setup across both corners with the SDC's derates and uncertainty, with a margin for the
+# routed wires, which read several tenths of a ns slower at global route than these estimates
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 
@@ -119,14 +123,4 @@ save_stage 2_place
 write_def [file join $::layout_dir 2_place.def]
 write_picture [file join $::layout_dir 2_place.def] [report_file place.png]
 
-# Estimate congestion with a trial global route
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-route_adjustments
-utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file [report_file place.congestion.rpt] \
-  -verbose
-set text [utl::teeStringEnd]
-if {[regexp {Total +[0-9]+ +[0-9]+ +([0-9.]+)% +[0-9]+ / +[0-9]+ / +([0-9]+)} $text -> usage overflow]} {
-  layout_log "trial global route: $usage% of routing capacity used, overflow $overflow"
-}
 

@@ -38,11 +38,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set figures [timing_summary "after repair_design"]
   }
 
-  # Repair timing only when a corner fails. Hold is repaired to a margin, because the
+  # Repair timing only where a corner fails by more than its margin. Hold is repaired to a margin, because the
   # margin left after the tree was used up by the routed clock nets on earlier runs.
   set setup_margin $::env(ROUTE_SETUP_MARGIN)
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
-  set repair_setup [expr {[worst_slack $figures setup] < 0}]
+  set repair_setup [expr {[worst_slack $figures setup] < $setup_margin}]
   set repair_hold [expr {[worst_slack $figures hold] < $hold_margin}]
   if {$repair_setup || $repair_hold} {
     if {$repair_setup} {

@@ -92,14 +92,22 @@ module kf_resonance_port (
   assign rc_detune = head_pair[31:0];
   assign rc_cavity = head_pair[34:32];
 
-  // Count discards, saturating
+  // Count discards, saturating. The discard is registered first, so that rc_ready reaches one
+  // flop and not the counter's increment (the clock tree run's worst input path, -0.33 ns at the
+  // slow corner); the count follows one clk cycle after the discard.
+  logic discarded;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      discarded <= 1'b0;
       discard_count <= '0;
-    end else if (discard_clear) begin
-      discard_count <= {15'd0, discard};
-    end else if (discard && discard_count != 16'hFFFF) begin
-      discard_count <= discard_count + 16'd1;
+    end else begin
+      discarded <= discard;
+      if (discard_clear) begin
+        discard_count <= {15'd0, discarded};
+      end else if (discarded && discard_count != 16'hFFFF) begin
+        discard_count <= discard_count + 16'd1;
+      end
     end
   end
 

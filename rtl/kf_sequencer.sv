@@ -200,15 +200,19 @@ module kf_sequencer #(
 
   assign running = phase != PHASE_IDLE;
 
-  // Load the microinstruction register
+  // Load the microinstruction register. Its word has no reset: it loads the ROM word every cycle,
+  // reset included (the reset is asserted and released on clk edges), and acts only through
+  // step_active, which has one. Leaving the reset off keeps these flops out of the reset tree.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      step_word <= '0;
       step_active <= 1'b0;
     end else begin
-      step_word <= rom_word;
       step_active <= lookup_active;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    step_word <= rom_word;
   end
 
   // Gate the load source ahead of its flops
@@ -232,15 +236,12 @@ module kf_sequencer #(
 
   assign next_read_address[2 * LANES] = rom_word[SHARED +: 5];
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int r = 0; r <= 2 * LANES; r++) begin
-        read_select[r] <= 32'd1;
-      end
-    end else begin
-      for (int r = 0; r <= 2 * LANES; r++) begin
-        read_select[r] <= 32'd1 << next_read_address[r];
-      end
+  // Like step_word, these load every cycle and have no reset, so they match read_address from
+  // the first clk edge of a reset on. With a reset, their recovery checks were the worst at global
+  // route (-0.35 ns at the slow corner).
+  always_ff @(posedge clk) begin
+    for (int r = 0; r <= 2 * LANES; r++) begin
+      read_select[r] <= 32'd1 << next_read_address[r];
     end
   end
 

@@ -90,9 +90,36 @@ proc write_report {name script} {
 # Reserve routing capacity for global routing, lower layers most, since detailed routing
 # converges faster with Metal2 uncrowded. The placer reads these too, so set them only
 # after placement.
-proc route_adjustments {} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+# Swap every buffer between a RESET_B pin and the reset synchronizers' outputs to a master;
+# returns the count of swapped buffers
+proc upsize_reset_trees {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set seen [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $net ne ""} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      set name [[$buffer getMaster] getName]
+      if {![string match sg13g2_buf_* $name] || [dict exists $seen [$buffer getName]]} {
+        break
+      }
+      dict set seen [$buffer getName] 1
+      if {$name ne $master_name} {
+        $buffer swapMaster $master
+        incr count
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  return $count
 }
