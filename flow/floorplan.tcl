@@ -69,11 +69,11 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Split the synthesized tie cells into local ties of up to eight pins
-# Most tie-high loads are the unused reset pins of flops without reset, so one tie per pin would add
-# some 2,600 cells.
-repair_tie_fanout -separation 5 -max_fanout 8 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
-repair_tie_fanout -separation 5 -max_fanout 8 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+# Split the synthesized tie cells into one tie per pin beside its load. This tool's
+# repair_tie_fanout gives every pin a tie of its own whatever -max_fanout says; placement gathers
+# them into groups of eight once the loads have their places (share_tie_cells).
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 
 # Drop the buffers that ABC added, since repair sizes the nets afresh
 remove_buffers

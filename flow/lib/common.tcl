@@ -123,3 +123,70 @@ proc upsize_reset_trees {master_name} {
   }
   return $count
 }
+
+# Share tie cells: every load of the master's output pin gets a tie of its own from synthesis and
+# repair_tie_fanout, which ignores -max_fanout here. Gather the loads by location into groups of at
+# most max_fanout pins in bins of bin_um, drive each group from one new tie at its centre, and
+# remove the old ties. A tie that drives a port is left alone. Returns the counts of ties replaced
+# and of new ties.
+proc share_tie_cells {master_name pin_name max_fanout bin_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bin [expr {int($bin_um * [$block getDbUnitsPerMicron])}]
+  set loads {}
+  set old {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set output [$inst findITerm $pin_name]
+    set net [$output getNet]
+    # A tie that drives a port keeps its own net
+    if {$net ne "NULL" && $net ne "" && [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lappend old $inst
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set column [expr {$x / $bin}]
+      set row [expr {$y / $bin}]
+      # Serpentine order over the bins keeps consecutive loads near each other
+      set key [expr {$row % 2 ? -$column : $column}]
+      lappend loads [list $row $key $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  foreach inst $old {
+    set net [[$inst findITerm $pin_name] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne ""} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+    set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+    set name tie_shared_${master_name}_$count
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $pin_name] connect $net
+    foreach load $group {
+      [lindex $load 4] connect $net
+    }
+    incr count
+  }
+  return [list [llength $old] $count]
+}
