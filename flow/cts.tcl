@@ -23,6 +23,30 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 
+# The SRAM column blocks Metal1 to Metal4 and leaves only horizontal Metal5 above it, so its
+# channels open only to the west, and a clock net between two channels goes round the column's end
+# (0.43 pF of wire and 0.83 ns on one leaf at global route, hold -0.6 ns at the state memory's
+# capture registers). Move every buffer that the tree builder put east of the column's west edge
+# to that edge, at the same height: each channel is then fed along its length from its mouth.
+proc pull_tree_buffers_west {macros} {
+  set block [ord::get_db_block]
+  set edge [tcl::mathfunc::min {*}[lmap {role inst} $macros {[$inst getBBox] xMin}]]
+  set target [expr {$edge - [dbu 12.0]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [[$inst getMaster] getWidth] > $edge} {
+      $inst setLocation [expr {$target - [[$inst getMaster] getWidth]}] $y
+      incr moved
+    }
+  }
+  return $moved
+}
+layout_log "[pull_tree_buffers_west $macros] tree buffers moved to the SRAM column's west edge"
+
 # Split every clock net over 8 loads into groups of 8 behind buffers of their own. The tree
 # builder leaves the root of a small gated branch driving all its sinks (16 on one history gate).
 proc split_wide_clock_nets {port} {

@@ -20,13 +20,13 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 2_2_stitched
 set block [ord::get_db_block]
 set_dont_use $::env(LAYOUT_DONT_USE)
-estimate_parasitics -placement
 
 # Drive the unused reset pins and other constant inputs from shared ties, eight pins to a tie:
 # one tie per pin (4,320 ties) made a tenth of the placed cells
 lassign [share_tie_cells sg13g2_tiehi L_HI 8 20] old_high new_high
 lassign [share_tie_cells sg13g2_tielo L_LO 8 20] old_low new_low
 layout_log "ties shared: $old_high tie-high cells replaced by $new_high, $old_low tie-low by $new_low"
+estimate_parasitics -placement
 
 # Buffer every port, so each port that switches has a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
