@@ -207,7 +207,7 @@ estimate_parasitics -placement
 # Legalize the tree and repair with the tree's latencies
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
+repair_setup $::env(PLACE_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -61,7 +61,7 @@ if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {[worst_slack $figures setup] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup $setup_margin
 }
 if {[worst_slack $figures hold] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

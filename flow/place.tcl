@@ -41,7 +41,7 @@ estimate_parasitics -placement
 
 # Repair setup across both corners with the SDC's derates and uncertainty, with a margin for the
 # routed wires, which read several tenths of a ns slower at global route than these estimates
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_setup $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 

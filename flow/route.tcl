@@ -46,7 +46,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set repair_hold [expr {[worst_slack $figures hold] < $hold_margin}]
   if {$repair_setup || $repair_hold} {
     if {$repair_setup} {
-      repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+      repair_setup $setup_margin
     }
     if {$repair_hold} {
       repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -190,3 +190,51 @@ proc share_tie_cells {master_name pin_name max_fanout bin_um} {
   }
   return [list [llength $old] $count]
 }
+
+# Remove the chains of rebuffer cells that repair_timing strings on side paths (dozens of
+# sg13g2_buf_1 in series, each with one load, which later become critical themselves). A rebuffer
+# cell is in a chain when its driver or its only load is another rebuffer cell. Returns the count.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set chained 0
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && $input ne ""} {
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL" && $driver ne "" && [string match rebuffer* [[$driver getInst] getName]]} {
+        set chained 1
+      }
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && $output ne ""} {
+      set loads [lmap iterm [$output getITerms] {
+        expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+      }]
+      if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  # remove_buffers with no argument would strip every buffer, the clock tree too
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# Repair setup to a margin, then take out rebuffer chains and repair again without buffering
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  set removed [remove_rebuffer_chains]
+  layout_log "$removed chained rebuffer cells removed after setup repair"
+  if {$removed > 0} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  }
+}
