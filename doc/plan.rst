@@ -632,11 +632,19 @@ die                                                1,785.60 x 1,292.76 um
 
 The cell area is counted before the ABC buffers are removed and before the tie cells are split, so
 the core is sized with some spare room. The floorplan then removes the 2,694 ABC buffers, because
-repair sizes the nets afresh. The three synthesized tie cells are split into local tie cells, each
-serving up to eight pins within 5 um. Most of their loads are the unused reset pins of flops without
-reset, and in this floorplan the split gave 754 tie-low and 3,576 tie-high cells. After repair and
-detailed placement run P3 has 44,750 cells with 723,107 um2 of standard cells, and with the SRAMs
-the core is 59.8% full.
+repair sizes the nets afresh. The three synthesized tie cells are split into one tie cell for each
+pin (the tool's ``repair_tie_fanout`` ignores its fanout limit), and placement gathers the pins by
+location into groups of eight behind one tie. Most of the loads are the unused reset pins of flops
+without reset: in run P3 one tie per pin gave 754 tie-low and 3,576 tie-high cells, and sharing
+gives about 93 and 480. After repair and detailed placement run P3 had 44,750 cells with
+723,107 um2 of standard cells (59.8% of the core with the SRAMs); the figures of the later runs
+are in the run table.
+
+``repair_design`` builds the reset fanout from ``sg13g2_buf_1``, which put 7 ns between the reset
+synchronizers and the far ``RESET_B`` pins at global route. Placement sets every buffer of the
+reset trees to ``sg13g2_buf_8``. The tree builder's buffers that fall inside the SRAM column are
+moved to its west edge, because a net between two channels has no vertical layer over the column
+and has to go round its end.
 
 SRAM column
 -----------

@@ -87,13 +87,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-detailed_route_checked [report_file route.drc.rpt]
+set violations [detailed_route_checked [report_file route.drc.rpt]]
 
-repair_routed_antennas [report_file route.antennas.rpt] [report_file route.drc.rpt]
+set antennas [repair_routed_antennas [report_file route.antennas.rpt] [report_file route.drc.rpt]]
+set violations [drt::detailed_route_num_drvs]
 
 # Check the routed design
 check_routed_nets
 check_placement -verbose -report_file_name [report_file route.check_placement.rpt]
 check_supply_pins
-layout_log "routed without violations"
+if {$violations == 0 && $antennas == 0} {
+  layout_log "routed without violations"
+} else {
+  layout_log "MISS: routed with $violations routing violations and $antennas antenna nets"
+}
 save_stage 4_route

@@ -112,9 +112,12 @@ proc detailed_route_checked {report} {
     fail "detailed route printed no wire length"
   }
   layout_log "detailed route: $violations violations after the last iteration, $length um of wire, $vias vias"
+  # A database with violations is kept and passed on, so that every later stage and the sign-off
+  # run on it; sign-off's routing and DRC checks fail on what is left.
   if {$violations > 0} {
-    fail "$violations routing violations remain (see $report)"
+    layout_log "MISS: $violations routing violations remain (see $report)"
   }
+  return $violations
 }
 
 # Extract parasitics and read them at both corners, writing PREFIX.slow.spef and PREFIX.fast.spef.
@@ -164,7 +167,9 @@ proc repair_routed_antennas {report drc_report} {
     set antennas [antenna_violations $report]
   }
   if {$antennas > 0} {
-    fail "$antennas nets break antenna rules (see $report)"
+    layout_log "MISS: $antennas nets break antenna rules after 3 repair rounds (see $report)"
+  } else {
+    layout_log "no antenna violations"
   }
-  layout_log "no antenna violations"
+  return $antennas
 }
