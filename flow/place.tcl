@@ -7,6 +7,12 @@ if {$::env(PLACE_STEP) eq "global"} {
   load_stage 1_floorplan
   set_dont_use $::env(LAYOUT_DONT_USE)
 
+  # The register file's read multiplexers need more wire than their cells' area gives room for:
+  # detailed routing of a placement at a density of 0.62 still had 25,000 violations after its
+  # second iteration, most of them over the register file. Pad its cells and spread the rest.
+  set_placement_padding -instances [get_cells u_register_file/*] \
+    -left $::env(REGISTER_FILE_PAD) -right $::env(REGISTER_FILE_PAD)
+
   # Place routability-driven. Timing-driven placement is left off, because the scan pins are
   # still open here and its virtual repair would weight nets that stitching changes next.
   global_placement -routability_driven -density $::env(PLACE_DENSITY) \
@@ -20,6 +26,8 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 2_2_stitched
 set block [ord::get_db_block]
 set_dont_use $::env(LAYOUT_DONT_USE)
+set_placement_padding -instances [get_cells u_register_file/*] \
+  -left $::env(REGISTER_FILE_PAD) -right $::env(REGISTER_FILE_PAD)
 
 # Drive the unused reset pins and other constant inputs from shared ties, eight pins to a tie:
 # one tie per pin (4,320 ties) made a tenth of the placed cells
