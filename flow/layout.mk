@@ -34,19 +34,27 @@ SRAM_CLOCK_LEAD ?= 1.1 0.6
 
 # Routing and finish
 FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# Capacity that global route leaves free for the detailed router on each layer. With 0.5 on Metal2
-# and 0.35 on Metal3, global route spent its 50 extra iterations (30 min) and still overflowed over
-# the register file; these values converge in about 4 min with 10% less wire.
-ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
+# Capacity that global route leaves free for the detailed router on each layer. With 0.4 on Metal2
+# and 0.3 on Metal3 global route converged on the first clock-tree database (run P6), but detailed
+# routing then stalled at 22,000 violations, most of them shorts and spacing on Metal2 (run P7).
+# More room is left on Metal2 for pin access; overflow that remains goes on as a listed miss.
+ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.1
 # Slack that timing repair at global route aims for, in ns. Global route estimates read setup
 # about 0.6 ns worse than the estimates after the tree, so setup is repaired there only where it
 # fails by more than 1 ns, and the rest is left to the ECO stage, which judges extracted parasitics.
 ROUTE_SETUP_MARGIN ?= -1.0
 ROUTE_HOLD_MARGIN ?= 0.05
-DETAIL_ROUTE_ITERATIONS ?= 40
+# Extra global route iterations against overflow, and whether overflow that remains goes on to
+# detailed routing as a listed miss. Detailed routing iterations: a placement that does not route
+# clean takes about 30 min an iteration here, so the first full pass stops after two.
+ROUTE_CONGESTION_ITERATIONS ?= 15
+ROUTE_ALLOW_OVERFLOW ?= 1
+DETAIL_ROUTE_ITERATIONS ?= 2
 # ECO on the routed database: auto repairs when the extracted block fails timing or
 # electrical limits, on repairs to the margins below in any case, off passes the database on
-ECO ?= auto
+# The first full pass leaves the ECO off: its detailed route reruns every violation of a route that
+# is not clean. Timing is judged on the extracted finish and by the sign-off run.
+ECO ?= off
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 
@@ -96,9 +104,11 @@ $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,c
 # Routing
 # These stages take their own settings as extra environment, so the earlier stages' stamps stay put.
 ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
-  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS)
+  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
+  ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES)
+  DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
+  ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)
 $(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV)))
 $(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
 

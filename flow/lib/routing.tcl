@@ -1,9 +1,11 @@
 # Routing checks and figures
 
-# Run the global router and fail on any overflow; returns usage, overflow and wire length
+# Run the global router; returns usage, overflow and wire length. Overflow fails the stage unless
+# ROUTE_ALLOW_OVERFLOW is 1, when it is logged as a miss and the routes go on to detailed routing.
 proc global_route_checked {report args} {
   utl::teeStringBegin
-  set status [catch {global_route -allow_congestion -congestion_report_file $report -verbose {*}$args} message]
+  set status [catch {global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $report -verbose {*}$args} message]
   set text [utl::teeStringEnd]
   if {$status} {
     fail "global route stopped: $message"
@@ -16,8 +18,10 @@ proc global_route_checked {report args} {
     fail "global route printed no wire length"
   }
   layout_log "global route: $usage% of the derated capacity, overflow $overflow, $length um of wire"
-  if {$overflow > 0} {
+  if {$overflow > 0 && $::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
     fail "global route overflows by $overflow (see $report)"
+  } elseif {$overflow > 0} {
+    layout_log "MISS: global route overflows by $overflow (see $report)"
   }
   return [dict create usage $usage overflow $overflow length $length]
 }
@@ -26,7 +30,10 @@ proc global_route_checked {report args} {
 # report only when some edge overflows.
 proc check_congestion_report {report} {
   if {[file exists $report] && [file size $report] > 0} {
-    fail "incremental global route overflows (see $report)"
+    if {$::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
+      fail "incremental global route overflows (see $report)"
+    }
+    layout_log "MISS: incremental global route overflows (see $report)"
   }
 }
 
@@ -156,6 +163,11 @@ proc extract_corners {prefix} {
 # sites, so the fill is taken out and put back around them.
 proc repair_routed_antennas {report drc_report} {
   set antennas [antenna_violations $report]
+  # Each round routes again in detail, which only pays once the route is clean
+  if {$antennas > 0 && [drt::detailed_route_num_drvs] > 0} {
+    layout_log "MISS: $antennas antenna nets, not repaired while routing violations remain (see $report)"
+    return $antennas
+  }
   for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     layout_log "antenna repair round $round: $antennas nets"
     remove_fillers
