@@ -43,6 +43,10 @@ ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.1
 # about 0.6 ns worse than the estimates after the tree, so setup is repaired there only where it
 # fails by more than 1 ns, and the rest is left to the ECO stage, which judges extracted parasitics.
 ROUTE_SETUP_MARGIN ?= -1.0
+# Repair at global route (1) or not (0). Each repair needs an incremental global route, which on a
+# route that still overflows took tens of minutes; the first full pass relies on the repairs after
+# the tree, and lists what fails on the extracted block.
+ROUTE_REPAIR ?= 0
 ROUTE_HOLD_MARGIN ?= 0.05
 # Extra global route iterations against overflow, and whether overflow that remains goes on to
 # detailed routing as a listed miss. Detailed routing iterations: a placement that does not route
@@ -105,7 +109,7 @@ $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,c
 # These stages take their own settings as extra environment, so the earlier stages' stamps stay put.
 ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
-  ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)
+  ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
   ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)

@@ -13,6 +13,18 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
+  # Take the tree's non-default rules off the clock nets. On the padded placement the router spent
+  # 25 minutes in rounds of extra iterations, each restarted when it dropped the rule of one more
+  # congested clock net.
+  set ndr 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr
+    }
+  }
+  layout_log "$ndr clock nets routed without their non-default rule"
+
   # Find pin access points, then route globally
   file delete {*}[glob -nocomplain [report_file route.congestion*.rpt]]
   pin_access
@@ -28,7 +40,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Repair slew, capacitance and fanout only where global route parasitics break the limits
   set electrical [electrical_violations [report_file route.electrical.rpt]]
   layout_log "$electrical slew, capacitance and fanout violations at global route"
-  if {$electrical > 0} {
+  if {$electrical > 0 && $::env(ROUTE_REPAIR) eq "1"} {
     repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement
@@ -44,7 +56,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
   set repair_setup [expr {[worst_slack $figures setup] < $setup_margin}]
   set repair_hold [expr {[worst_slack $figures hold] < $hold_margin}]
-  if {$repair_setup || $repair_hold} {
+  if {($repair_setup || $repair_hold) && $::env(ROUTE_REPAIR) eq "1"} {
     if {$repair_setup} {
       repair_setup $setup_margin
     }
