@@ -50,10 +50,10 @@ ROUTE_REPAIR ?= 0
 ROUTE_HOLD_MARGIN ?= 0.05
 # Extra global route iterations against overflow, and whether overflow that remains goes on to
 # detailed routing as a listed miss. Detailed routing iterations: a placement that does not route
-# clean takes about 30 min an iteration here, so the first full pass stops after two.
+# clean takes over 30 min an iteration here, so the first full pass stops after the first.
 ROUTE_CONGESTION_ITERATIONS ?= 15
 ROUTE_ALLOW_OVERFLOW ?= 1
-DETAIL_ROUTE_ITERATIONS ?= 2
+DETAIL_ROUTE_ITERATIONS ?= 1
 # ECO on the routed database: auto repairs when the extracted block fails timing or
 # electrical limits, on repairs to the margins below in any case, off passes the database on
 # The first full pass leaves the ECO off: its detailed route reruns every violation of a route that
