@@ -47,11 +47,13 @@ ROUTE_SETUP_MARGIN ?= -1.0
 # route that still overflows took tens of minutes; the first full pass relies on the repairs after
 # the tree, and lists what fails on the extracted block.
 ROUTE_REPAIR ?= 0
+# Antenna repair at global route (1) or not (0)
+ROUTE_ANTENNA_REPAIR ?= 0
 ROUTE_HOLD_MARGIN ?= 0.05
 # Extra global route iterations against overflow, and whether overflow that remains goes on to
 # detailed routing as a listed miss. Detailed routing iterations: a placement that does not route
 # clean takes over 30 min an iteration here, so the first full pass stops after the first.
-ROUTE_CONGESTION_ITERATIONS ?= 15
+ROUTE_CONGESTION_ITERATIONS ?= 5
 ROUTE_ALLOW_OVERFLOW ?= 1
 DETAIL_ROUTE_ITERATIONS ?= 1
 # ECO on the routed database: auto repairs when the extracted block fails timing or
@@ -109,7 +111,7 @@ $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,c
 # These stages take their own settings as extra environment, so the earlier stages' stamps stay put.
 ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
-  ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR)
+  ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_ANTENNA_REPAIR=$(ROUTE_ANTENNA_REPAIR)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
   ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW)

@@ -71,8 +71,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set figures [timing_summary "after repair_timing"]
   }
 
-  # Add diodes where the global routes break antenna rules, with a margin on the ratio
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  # Add diodes where the global routes break antenna rules, with a margin on the ratio. The repair
+  # reroutes every net near a new diode, which on an overflowing route ran single-threaded for over
+  # 30 minutes (13,809 nets), so ROUTE_ANTENNA_REPAIR can leave it to the routed database's check.
+  if {$::env(ROUTE_ANTENNA_REPAIR) eq "1"} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  } else {
+    layout_log "antenna repair at global route skipped (ROUTE_ANTENNA_REPAIR=0)"
+  }
   check_placement -verbose -report_file_name [report_file route.check_placement.rpt]
   global_connect
   check_supply_pins
