@@ -146,14 +146,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr length [[$net getWire] getLength]
-  }
-}
+# The wire length is the detailed router's, in the route stage's log: dbWire's length comes to Tcl
+# as a pointer, not a number
 set summary [open [report_file finish.summary.txt] w]
-puts $summary [format "cells %d\ncell_area_um2 %.0f\nwire_length_um %.0f" $cells $cell_area [microns $length]]
+puts $summary [format "cells %d\ncell_area_um2 %.0f" $cells $cell_area]
 foreach scene {slow fast} {
   foreach check {setup hold} {
     lassign [dict get $figures $scene $check] worst total
@@ -163,7 +159,7 @@ foreach scene {slow fast} {
 puts $summary [format "setup_failing_endpoints %d\nhold_failing_endpoints %d\nelectrical_violations %d" \
   [dict get $figures setup count] [dict get $figures hold count] $electrical]
 close $summary
-layout_log [format "%d cells, %.0f um2 of cells, %.0f um of signal wire" $cells $cell_area [microns $length]]
+layout_log [format "%d cells, %.0f um2 of cells" $cells $cell_area]
 # Clock misses are reported here and judged by the SRAM clock check and the sign-off run
 if {[llength $problems] > 0} {
   layout_log "MISS: clock tree: [join $problems {; }]"
