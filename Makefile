@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK_PS SYNTH_KEEP_MODULES \
   DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 
-.PHONY: FORCE synth test signoff model views \
+.PHONY: FORCE synth test signoff signoff-checks model views \
   test-model test-schedule test-unit test-function test-flow test-early check-floorplan check-sram-inputs \
   check-scan-shift check-reset register-file-report check-sram-clock
 
@@ -138,6 +138,13 @@ signoff: views $(SYNTH_NETLIST) $(FINAL_ODB)
 	@status=0; \
 	echo "== sign-off"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/kenmare_kf || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final database. Run after the sign-off run, whose parasitics the
+# SRAM clock check and the register file report read.
+signoff-checks: $(SYNTH_NETLIST) $(FINAL_ODB)
+	@status=0; \
 	echo "== SRAM input registers in the final netlist"; \
 	NETLIST=$(FINAL_NETLIST) LIBERTY="$(LIBS_SLOW)" sta -no_init -no_splash -exit scripts/check_sram_inputs.tcl || status=1; \
 	echo "== floorplan and scan targets on the final database"; \
