@@ -136,18 +136,18 @@ VIEW_FILES = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIE
   $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib \
   $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef \
   $(VIEW_DIR)/$(DESIGN_NAME).func.sdc $(VIEW_DIR)/$(DESIGN_NAME).shift.sdc
-VIEW_RUN = env $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC) $(OPENROAD_RUN) flow/views.tcl
+VIEW_ENV = env $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC)
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(LAYOUT_DIR)/5_final.odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
 	@echo "views: $(notdir $@) (log in $(LAYOUT_LOGS)/views_abstract.log)"
-	@$(VIEW_RUN) VIEW_CORNER=abstract > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || \
+	@$(VIEW_ENV) VIEW_CORNER=abstract $(OPENROAD_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || \
 	  { tail -n 30 $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.%.spef flow/views.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
 	@echo "views: $(notdir $@) (log in $(LAYOUT_LOGS)/views_$*.log)"
-	@$(VIEW_RUN) VIEW_CORNER=$* > $(LAYOUT_LOGS)/views_$*.log 2>&1 || \
+	@$(VIEW_ENV) VIEW_CORNER=$* $(OPENROAD_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 || \
 	  { tail -n 30 $(LAYOUT_LOGS)/views_$*.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_NAME)_%.spef: $(LAYOUT_DIR)/5_final.%.spef
