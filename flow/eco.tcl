@@ -12,6 +12,15 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Extraction drops the router's patches from the wires, so the routed database is passed on
+# before it (run P8 lost them here and sign-off counted 9,534 minimum-area violations). A repair
+# below still writes a database whose untouched wires have lost their patches: not yet solved.
+save_stage 4_2_eco
+if {$::env(ECO) eq "off"} {
+  layout_log "no ECO (ECO=off), the routed database passes through"
+  exit
+}
+
 # Judge the routed block on extracted parasitics
 set spef_prefix [file join $::layout_dir 4_route]
 extract_corners $spef_prefix
@@ -22,9 +31,8 @@ layout_log "$electrical slew, capacitance and fanout violations"
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set failing [expr {[worst_slack $figures setup] < 0 || [worst_slack $figures hold] < 0 || $electrical > 0}]
-if {$::env(ECO) eq "off" || ($::env(ECO) eq "auto" && !$failing)} {
-  layout_log "no ECO (ECO=$::env(ECO)), the routed database passes through"
-  save_stage 4_2_eco
+if {$::env(ECO) eq "auto" && !$failing} {
+  layout_log "no ECO (ECO=auto and nothing fails), the routed database passes through"
   exit
 }
 

@@ -20,7 +20,8 @@ The final global-route setup figure is set by one net: an ``sg13g2_xor2_1`` in l
 0.354 pF after the incremental route (4.5 ns slew). The recovery checks of the read-select flops
 fail by 0.30 ns, through a reset tree of ``sg13g2_buf_1`` with up to 1.2 ns a stage.
 
-Detailed route (8 threads), violations at the end of each iteration, from the router's log:
+Detailed route (8 threads), violations at the end of each iteration (the router's "Number of
+violations"), from its log:
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +30,13 @@ Detailed route (8 threads), violations at the end of each iteration, from the ro
      - Violations
      - Time
    * - 0
-     - 28,161
+     - 36,712
      - 33 min
    * - 1
      - 22,359
      - 30 min
    * - 2
-     - 22,381 at 90%
+     - 22,381 counted at 90% of the iteration
      - stopped
 
 The second iteration removed almost nothing, so the run was stopped after 1 h 40 min of detailed

@@ -79,3 +79,23 @@ folder under the run's name.
      - not run
      - as P4
      - as P4
+   * - P7 (``p7_detailed_route.rst``)
+     - 5a072c2 (route scripts), P4's database
+     - detailed route, stopped in its third iteration
+     - -3.082 at global route
+     - -157.95 at global route
+     - -0.605 (fast) at global route
+     - 0
+     - 22,359 after the second iteration
+     - as P4
+     - as P4
+   * - P8 (``p8_first_full_pass.rst``)
+     - 745cfd1 to the clock tree, e062d7c after
+     - full sign-off (SIGNOFF FAIL)
+     - +0.297 after the tree; -2.208 at global route; -6.626 routed
+     - -64.12 at global route; -1,381 routed
+     - +0.042 after the tree; -0.187 (slow) routed
+     - 7,187
+     - 14,737 router violations; 11 of 14 DRC rules fail
+     - 705,299 placed; 795,785 routed
+     - 41,066 placed; 43,676 routed

@@ -11,12 +11,16 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The RTL, model, testbench, constraints and flow are complete at full
-size, the design is placed and its clock tree built (run P4). Its global route converges with no
-overflow (run P6), and detailed routing has not run yet. No GDS, extracted
-timing or full `signoff run` exists yet, so DRC, LVS, antenna, extracted setup and hold, power and
-static drop are unmeasured. The open items are listed below the table. The RTL is not yet
-frozen.
+The block is **not signed off**. Run P8 took it from a clean checkout to a routed GDS and ran the
+full `signoff run` on it in both modes at every corner: SIGNOFF FAIL, 23 checks passed, and routing,
+antenna, DRC, LVS, slack, clocks, electrical and record failed, because the placement does not route
+cleanly. Every miss stands in `signoff/pending` with its figure, and the open items are listed below
+the table. The functional, logic and layout checks that do not depend on the route (bench, gate
+simulation, coverage, mutants, equivalence, structure, crossings, SDC, constraints, exceptions,
+placement, macros, grid, power, static drop, faults) pass.
+
+**RTL freeze.** The RTL is frozen at commit 5a072c2, the last change to `rtl/`. From then on an RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -25,26 +29,43 @@ at the slow corner with ideal clocks and placement parasitics.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| `clk` 120 MHz (8.333 ns), setup at the slow corner with OCV | -0.022 ns placed; -0.333 ns after the clock tree | P3, P4 at e873b21 |
-| hold at the fast corner | +0.040 ns after the clock tree | P4, e873b21 |
-| `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints |
-| scan shift at 25 MHz, full scan, 8 chains | 5,490 scan flops in 7 `clk` chains and 1 `aclk` chain, shifted through every chain; shift-mode timing not yet run | `make check-scan-shift`, P4 |
-| RF 5.4 ns, resonance 3.7 ns, AXI4-Stream 3.3 ns, AXI4-Lite 8.3 ns | constrained from the mean clock arrival; early sign-off passes in both modes | `make test-early`, ec95b1d |
-| clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis, P3 |
-| outline 1.4:1 at 53% starting utilization | core 1745.28 x 1247.40 um (1.399:1), 52.9% | P4, e873b21 |
-| static IR drop 3% per rail | 0.47% (VDD), 0.26% (VSS) of 1.32 V, an estimate at a flat 20% toggle rate on the placed design | P4, e873b21 |
-| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles (`FIGURE update_cycles`, `round_cycles`) | bench, ec95b1d |
-| about 32,000 placed cells (ceiling 64,000) | 35,917 synthesized, 44,750 placed | P3, P4 |
-| bit-exact against the model | 9 bench runs pass; 29 of 30 and 19 of 20 mutants caught; 99.9% lines, 99.2% branches | bench, ec95b1d |
-| register file report | 20.3% of the standard-cell area, worst port slack 0.078 ns (on the clock-tree database) | `runs/register_file.rst`, P4 |
-| routing on Metal2 to Metal5 | global route 33.1% of capacity, no overflow, 4.67 m of wire; detailed route not run | P6 |
-| DRC, LVS, antenna, extracted timing, power | not run | |
+| `clk` 120 MHz (8.333 ns), setup at the slow corner with OCV | +0.234 ns placed; +0.297 ns after the clock tree; -6.626 ns on the routed block (1,304 endpoints), which is not cleanly routed; -0.152 ns at the typical corner | P8: 745cfd1 to the tree, e062d7c after |
+| hold at every corner | +0.042 ns after the clock tree; routed: -0.187 ns (slow), -0.123 ns (fast), -0.123 ns (typical), 6 to 15 endpoints | P8 |
+| `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty; `aclk` paths meet setup and hold | P8 |
+| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains and 1 `aclk` chain, shifted through every chain of the routed database; shift-mode hold fails as in the functional mode | `make signoff-checks`, `signoff run`, P8 |
+| RF 5.4 ns, resonance 3.7 ns, AXI4-Stream 3.3 ns, AXI4-Lite 8.3 ns | constrained from the mean clock arrival; judged inside the sign-off's slack check | P8 |
+| clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis, P8 |
+| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | routed, sign-off parasitics: lead 1.871 ns and 0.764 ns, `aclk` minus `clk` -0.248 ns (slow) | `make signoff-checks`, P8 |
+| clock trees within the fanout limit of 8 | at most 8 clock pins on a net (`clk`), 7 (`aclk`) | P8 |
+| outline 1.4:1 at 53% starting utilization | die 1785.60 x 1292.76 um, core 1745.28 x 1247.40 um (1.399:1), 52.9% at the floorplan | P8 |
+| static IR drop 3% per rail (5% in the sign-off) | 0.25% (VDD, 2.96 mV) and 0.20% (VSS, 2.44 mV) at the workload power, fed at the chip's strap crossings | `signoff run`, P8 |
+| power at the workload | 50.28 mW at the typical corner over the workload's 89.69 us (clock 19.8, sequential 17.0, combinational 12.5, SRAM 0.99, leakage 0.013 mW) | `signoff run`, P8 |
+| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles (`FIGURE update_cycles`, `round_cycles`) | bench, P8 |
+| about 32,000 placed cells (ceiling 64,000) | 35,852 synthesized (27,606 logic, 5,491 flops); 41,066 placed; 43,676 in the routed block (795,785 um2, 63.2% of the core with the SRAMs) | P8 |
+| bit-exact against the model | 9 bench runs pass; mutants 29 of 30 and 19 of 20 caught; 99.9% lines, 99.2% branches | `signoff run`, P8 |
+| register file report | 20.2% of the standard-cell area; worst port slack -6.626 ns (read port 3) on the routed block | `runs/register_file.rst`, P8 |
+| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 7,187 (45.4% of the derated capacity, 5.53 m); detailed route stopped after two iterations with 14,737 violations | P8 |
+| antenna | 204 nets over the ratio, not repaired | P8 |
+| DRC, LVS | DRC fails 11 of its 14 rules (41,161 Metal2, 9,782 Metal3 and 4,175 Metal4 minimum-area errors where the router's patches were lost, 1,697 Metal2 spacing errors, and the rest from the shorts); LVS fails on 626 shorts, its other 10 items pass | `signoff run`, P8 |
 
-Open items: detailed routing, ECO, finish and GDS;
-the full `signoff run` and `make signoff`; the resonance port's `rc_ready` path and the reset recovery path, which fail by 0.33 ns and 0.23 ns after the
-clock tree (run P4); tie cells are still one per unused flop reset pin, although the flow asks
-`repair_tie_fanout` for up to eight. The block is flat, so flat timing across a hierarchy does not
-apply.
+Open items (each miss of the sign-off run is also a row of `signoff/pending`):
+
+- The placement does not route. Global route overflows by 7,187, mostly over and above the SRAM
+  column, where no vertical layer crosses the macros (run P8); detailed routing left 14,737
+  violations after two iterations, and the DRC, LVS, antenna, slack and electrical misses follow
+  from that. The logic above the column and in its channels can reach the rest only round the
+  column's west end. The next placement needs that strip kept for logic that stays there, or the
+  column moved, judged at global route before another detailed route.
+- Setup after the clock tree is +0.297 ns and hold +0.042 ns; the routed figures measure the
+  broken route, not the logic. The ECO stage is written but has not run on a clean route.
+- Ties: placement shares them eight pins to a tie, but it groups loads along whole rows of 20 um
+  bins, so 225 of 573 tie nets are over 100 um long (the longest 1,120 um, 70.6 mm in all).
+- The tree's buffers inside the SRAM column are moved to its west edge, into the channel mouths
+  that the SRAM buses also need; whether that costs routing has not been measured apart from the
+  other changes of run P8.
+- Mutants 8 and 102 survive; no port sequence reaches them (reasons in the bench).
+
+The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -60,6 +81,7 @@ and the `signoff` command, which is the project's sign-off. Nothing is fetched f
 | `make place`, `make cts`, `make route`, `make finish` | the layout stages, each saved as a database in `build/layout/` |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | rebuilds everything from the RTL to GDS and runs `signoff run signoff/kenmare_kf.toml` and the project's own checks (hours) |
+| `make signoff-checks` | the project's own checks on the final database alone, after a `signoff run` (they read its parasitics) |
 | `make model` | regenerates the test vectors and the schedule ROM from the model |
 
 Every stage reruns when the content of its inputs changes. `build/` is a scratch folder and is
