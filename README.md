@@ -31,7 +31,7 @@ at the slow corner with ideal clocks and placement parasitics.
 |---|---|---|
 | `clk` 120 MHz (8.333 ns), setup at the slow corner with OCV | +0.234 ns placed; +0.297 ns after the clock tree; -6.626 ns on the routed block (1,304 endpoints), which is not cleanly routed; -0.152 ns at the typical corner | P8: 745cfd1 to the tree, e062d7c after |
 | hold at every corner | +0.042 ns after the clock tree; routed: -0.187 ns (slow), -0.123 ns (fast), -0.123 ns (typical), 6 to 15 endpoints | P8 |
-| `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty; `aclk` paths meet setup and hold | P8 |
+| `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints, P8 |
 | scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains and 1 `aclk` chain, shifted through every chain of the routed database; shift-mode hold fails as in the functional mode | `make signoff-checks`, `signoff run`, P8 |
 | RF 5.4 ns, resonance 3.7 ns, AXI4-Stream 3.3 ns, AXI4-Lite 8.3 ns | constrained from the mean clock arrival; judged inside the sign-off's slack check | P8 |
 | clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis, P8 |
@@ -57,7 +57,10 @@ Open items (each miss of the sign-off run is also a row of `signoff/pending`):
   column's west end. The next placement needs that strip kept for logic that stays there, or the
   column moved, judged at global route before another detailed route.
 - Setup after the clock tree is +0.297 ns and hold +0.042 ns; the routed figures measure the
-  broken route, not the logic. The ECO stage is written but has not run on a clean route.
+  broken route, not the logic. The ECO stage is written, but its repair has never run.
+- Run P8's route stages were bounded in time: global route stopped after 5
+  extra iterations, detailed routing after two, antenna repair and the ECO were off
+  (`flow/layout.mk` names each bound).
 - Ties: placement shares them eight pins to a tie, but it groups loads along whole rows of 20 um
   bins, so 225 of 573 tie nets are over 100 um long (the longest 1,120 um, 70.6 mm in all).
 - The tree's buffers inside the SRAM column are moved to its west edge, into the channel mouths
