@@ -51,6 +51,35 @@ if {$::env(ECO) eq "auto" && !$failing} {
 }
 
 
+# The detailed router on a routed block can stop with DRT-1231 (a pin without an access point) on
+# a net that the repair did not touch. Each such net's wires are destroyed and the route runs
+# again, at most three times; any other stop, or a fourth, fails the stage. The antenna rounds
+# below route through the same procedure.
+rename detailed_route_checked detailed_route_once
+proc detailed_route_checked {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route_once $report} result]} {
+      return $result
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $result -> pin]} {
+      error $result
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "$result (no instance for $pin)"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [expr {$iterm eq "NULL" || $iterm eq "" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || $net eq "" || [$net getWire] eq "NULL"} {
+      error "$result (no routed net on $pin)"
+    }
+    layout_log "detailed route stopped on $pin without an access point; net [$net getName] unrouted, attempt [expr {$attempt + 1}]"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Record cells and connections, so the nets that the repair touches can be found afterwards
 proc netlist_snapshot {} {
   set block [ord::get_db_block]
