@@ -142,14 +142,15 @@ folder under the run's name.
      - router violations 31,801, 12,150, 12,213, 2,030 and 1,008 after iterations 0 to 4
      - 710,840 placed; 808,019 at global route
      - 42,234 placed; 45,324 at global route
-   * - P11 (``p10_density.rst``)
+   * - P11 (``p10_density.rst``, ``p11_route.rst``)
      - ab72e41
-     - detailed route, iteration 4 running when recorded
+     - detailed route, stopped in iteration 12
      - +0.284 placed; +0.281 after the tree; -1.714 at global route, -0.988 after repair and
        antenna repair
      - -27.57 at global route, -35.27 at its end
      - +0.015 after the tree; -0.088 (fast) at global route
      - 0
-     - router violations 30,687, 12,196, 11,497 and 2,077 after iterations 0 to 3
+     - router violations 30,687, 12,196, 11,497, 2,077, 907, 624, 557, 445, 412, 412, 327 and 312
+       after iterations 0 to 11 (51 to 56 minutes an iteration at the end)
      - 710,840 placed; 767,243 at global route
      - 42,234 placed; 45,426 at global route

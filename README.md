@@ -22,8 +22,11 @@ most of them on Metal2 in the register file's band, and was stopped there. Run P
 router more Metal2 (placement density 0.63, Metal2 at 0.5) and left 1,008 violations after five
 iterations in 79 minutes, where run P9 had 2,685 after 140; it was stopped there too. Run P11 adds
 smaller clock buffers, which take 5% off the cell area and let setup pass after the clock tree.
-Run P11 (commit ab72e41) was in detailed routing when this was committed, going as run P10 went
-(30,687, 12,196, 11,497 and 2,077 violations after iterations 0 to 3). Every figure in the table
+Run P11 (commit ab72e41) routed in detail for twelve iterations: 30,687 violations after the
+first, 907 after the fifth, then 624, 557, 445, 412, 412, 327 and 312, the last iterations taking
+35 to 56 minutes each on one or two threads; it was stopped in iteration 12
+(`runs/p11_route.rst`). After the router's fourth iteration 92% of what is left is on register file
+nets, and 81% in eight 100 um squares of the register file's band. Every figure in the table
 names its run and commit; the sign-off misses of the last full sign-off run (P8, old floorplan)
 stand in `signoff/pending`.
 
@@ -52,7 +55,7 @@ floorplan, because no run on the new floorplan has finished its detailed route (
 |---|---|---|
 | outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um, 53.1% at the floorplan | P9 to P11 |
 | routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (38.4% of the derated capacity, 5.07 m of wire), and none after the repairs and the antenna repair (234 diodes, 137 jumpers) | P11, ab72e41 |
-| detailed route to zero violations | not reached: run P9 1,916 violations after six iterations (stopped), run P10 2,030 after four (stopped); run P11 2,077 after four (still routing when this was committed) | P9, P10, P11 |
+| detailed route to zero violations | not reached: run P9 1,916 violations after six iterations, run P10 1,008 after five, run P11 312 after twelve (each stopped; 92% of run P11's on register file nets after four) | P9, P10, P11 |
 | `clk` 120 MHz (8.333 ns), setup at the slow corner with OCV | +0.284 ns placed, +0.281 ns after the clock tree (placement parasitics); -1.714 ns at global route before repair and -0.988 ns after the repairs and the antenna repair (global route estimates); the ECO on extracted parasitics has not run on the new floorplan | P11, ab72e41 |
 | hold at every corner | +0.015 ns after the clock tree; -0.088 ns (fast, 21 endpoints) at global route, left to the ECO stage | P11 |
 | `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints |
@@ -75,17 +78,18 @@ Open items (each miss of the sign-off run is also a row of `signoff/pending`):
   until a closing run measures them. The register file report, the integration notes' figures,
   `runs/signoff.csv` (`signoff run --record`), the view sizes, the release run
   (`signoff run --release`) and release 1.0 follow from that run.
-- Detailed routing is the bottleneck: an iteration of the whole block takes 10 to 30 minutes. Most
-  of what the router leaves is on Metal2 in the register file's band (x 100 to 700 um, y 900 to
-  1,100 um), where 61% of the violations are on register file nets (`runs/p10_density.rst`). The
-  band holds the 32-entry, five-read-port register file's AND-OR read logic at 53 to 64% of its
-  area after placement; the clock tree stage took it to 91% in run P10 and 82% in run P11, which
-  did not change the router's course. Spreading the register file itself has not worked yet: a
-  second site of padding did not change global placement at all, and the placer's routability
-  mode found no room to inflate into at a density of 0.63. It needs room that the logic region
-  lacks at this density, or a region of its own.
+- Detailed routing is the bottleneck. Run P11's router needs 80 minutes to reach about 2,000
+  violations and then 10 to 56 minutes an iteration on one or two threads; it stood at 312 after
+  twelve iterations. Its tail is the register file's band (x 200 to 700 um, y 900 to 1,200 um):
+  after the fourth iteration 92% of the violations are on register file nets, 81% in eight
+  100 um squares (`runs/p11_route.rst`). The band holds the 32-entry, five-read-port register
+  file's AND-OR read logic at 53 to 64% of its area after placement. Padding (one or two sites)
+  acts only in legalization, and the placer's routability mode found no room at a density of
+  0.63. Not yet tried: a region of lower density for the register file, spreading its cells
+  after global placement, or more Metal2 and Metal3 in the band.
 - The ECO stage was corrected on run P8's routed database (it stopped on EST-0104, and its legalizer
-  moved 19,300 cells), but it has not yet run to its end on any database.
+  moved 19,300 cells), and now routes again after a stop on a pin without an access point
+  (DRT-1231), tried against a stand-in router only; it has not yet run to its end on any database.
 - Port skew (run P8: 0.697 ns on `u_history.transport[127]` against 0.5 ns) has no fix in the flow.
   A probe with global route parasitics put run P10's port registers within -0.22 to +0.47 ns of the
   mean (the state memory's capture registers latest); the sign-off figure waits for a routed block.
