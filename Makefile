@@ -151,6 +151,10 @@ model:
 SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/kenmare_kf/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/kenmare_kf/parasitics/fast_1p32V_m40C.spef
 
+# Flags of the sign-off run: --record writes the run's figures to runs/signoff.csv, --release
+# judges the release bars
+SIGNOFF_FLAGS ?=
+
 # Run the command and every project check, and fail at the end if any of them failed.
 # The views are written while the sign-off run and the own checks go on, since none reads the other.
 # The background make takes the final database as made (-o), so that only one make checks the
@@ -161,7 +165,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_ODB)
 	echo "== hand-off views (log in $(LAYOUT_LOGS)/views.log)"; \
 	$(MAKE) --no-print-directory -o $(FINAL_ODB) views > $(LAYOUT_LOGS)/views.log 2>&1 & views=$$!; \
 	echo "== sign-off"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/kenmare_kf || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/kenmare_kf $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	wait $$views || { echo "views: failed (see $(LAYOUT_LOGS)/views.log)"; status=1; }; \
 	$(MAKE) --no-print-directory check-views || status=1; \

@@ -27,8 +27,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
 # The SRAM column blocks Metal1 to Metal4 and leaves only horizontal Metal5 above it, so each
 # channel opens only to the west, and a clock net between two channels goes out of one channel's
 # mouth and into the other's. Move every tree buffer that lies east of the column's west edge and
-# drives a load outside its own channel to that edge, at the same height; a buffer whose loads are
-# all in its channel or west of the column stays where the tree builder put it.
+# drives loads in more than one place (two channels, or a channel and the logic west of the
+# column) to that edge, at the same height. A buffer whose loads all lie in one other channel moves
+# to the middle of its loads: run P12 moved such buffers to the edge too, and the history write
+# data registers then hung on 600 um of clock wire (165 ps of clock slew at the typical corner,
+# against 150). A buffer whose loads are all in its channel or west of the column stays where the
+# tree builder put it.
 proc pull_tree_buffers_west {macros} {
   set block [ord::get_db_block]
   set edge [tcl::mathfunc::min {*}[lmap {role inst} $macros {[$inst getBBox] xMin}]]
@@ -59,6 +63,10 @@ proc pull_tree_buffers_west {macros} {
     set own [channel_of $x $y $edge $bottoms]
     set output [$inst findITerm X]
     set away 0
+    set places {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -66,19 +74,99 @@ proc pull_tree_buffers_west {macros} {
         }
         lassign [$iterm getAvgXY] - lx ly
         set other [channel_of $lx $ly $edge $bottoms]
+        if {$other ni $places} {
+          lappend places $other
+        }
         if {$other ne "west" && $other ne $own} {
           set away 1
         }
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+        incr loads
       }
     }
-    if {$away} {
+    if {$away && [llength $places] == 1} {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {max($edge, $sum_x / $loads - $width / 2)}] [expr {$sum_y / $loads}]
+      incr moved
+    } elseif {$away} {
       $inst setLocation [expr {$target - [[$inst getMaster] getWidth]}] $y
       incr moved
     }
   }
   return $moved
 }
-layout_log "[pull_tree_buffers_west $macros] tree buffers moved to the SRAM column's west edge"
+layout_log "[pull_tree_buffers_west $macros] tree buffers moved to the SRAM column's west edge or to their loads"
+
+# Give every group of register clock pins that lies far from its clock net's driver a sink buffer
+# of its own beside it. The tree builder hung u_gain_memory.capture_q[60] of run P12 on a net of
+# the tree's sixth level, 1.1 mm from its driver at the column's edge, beside the leaf buffers of
+# that net, and its clock pin saw 238 ps of slew at the typical corner against 150; the new buffer
+# is the same cell as the leaf buffers beside it, so the register keeps its depth in the tree. The
+# register file's entry clocks reach 32 registers spread along the file, and the tree builder left
+# nets of 4 registers on about 1.2 mm of wire: entry[268] of run P12, 241 um from its driver on a
+# net of 239 fF of wire, saw 149 ps. There the far registers come one buffer later than the near
+# ones on the same net.
+proc buffer_far_clock_sinks {reach diameter master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $x $y [get_pins [$iterm getName]]]
+      }
+    }
+    # Group the far pins greedily: each group holds the pins within the diameter of its first one
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] fx fy
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {[llength $group] < 8 && abs($x - $fx) + abs($y - $fy) <= $diameter} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set buffer clock_sink_buffer_$count
+      set made [insert_buffer -net [get_nets [$net getName]] -load_pins [lmap sink $group {lindex $sink 2}] \
+        -buffer_cell $master -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [microns $x] [microns $y]]]
+      # The resizer makes the names unique with a suffix, so take the buffer that it returns
+      set inst [sta::sta_to_db_inst $made]
+      if {$inst eq "NULL" || $inst eq ""} {
+        fail "insert_buffer made no $buffer on [$net getName]"
+      }
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  return $count
+}
+set far [buffer_far_clock_sinks [dbu $::env(CTS_SINK_REACH)] [dbu $::env(CTS_CLUSTER_DIAMETER)] $::env(CTS_SINK_BUFFER)]
+layout_log "$far sink buffers beside register clock pins more than $::env(CTS_SINK_REACH) um from their clock driver"
 
 # Split every clock net over 8 loads into groups of 8 behind buffers of their own. The tree
 # builder leaves the root of a small gated branch driving all its sinks (16 on one history gate).

@@ -147,6 +147,7 @@ foreach inst [$block getInsts] {
 }
 layout_log "$locked unchanged cells locked for the legalizer"
 bring_members_into_fences
+bring_bus_cells_into_channels
 legalize
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

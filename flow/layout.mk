@@ -38,6 +38,12 @@ REGISTER_FILE_PAD ?= 1
 # Width of the copies of the register file's cells that global placement places, relative to the
 # cells (1 places the cells themselves); see PLACE_DENSITY
 REGISTER_FILE_INFLATION ?= 1.6
+# Wire capacitance of the estimates, fitted to the flow's extraction of run P12's routed database
+# (see calibrate_wire_capacitance in flow/lib/common.tcl): per layer at the slow corner in pF/um
+# for the global route's estimates, and a scale on the kit's average wire at the slow corner for
+# the placement estimates (1.275 over all signal nets, 1.35 on the longer ones)
+EXTRACTED_LAYER_CAPACITANCE ?= Metal2 2.08E-04 Metal3 1.98E-04 Metal4 2.24E-04 Metal5 2.11E-04
+SLOW_WIRE_CAP_SCALE ?= 1.3
 # Setup margin of the repairs at placement and after the tree, in ns
 PLACE_SETUP_MARGIN ?= 0.3
 LAYOUT_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
@@ -56,6 +62,11 @@ CTS_SINK_BUFFER ?= sg13g2_buf_4
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 100
+# Register clock pins further than this from their clock net's driver, in um (Manhattan), get a
+# sink buffer beside them (buffer_far_clock_sinks in flow/cts.tcl). Run P12's worst register file
+# clock pins lay 241 to 321 um from their drivers and saw 144 to 149 ps at the typical corner,
+# against the 150 ps limit.
+CTS_SINK_REACH ?= 200
 # Lead of the SRAM clock branch over the register clocks, in ns, at the slow and the fast corner
 SRAM_CLOCK_LEAD ?= 1.1 0.6
 
@@ -70,10 +81,12 @@ FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # third used (trial G2). The plan's channel budget counts with the tighter 0.5 on Metal3 and 0.15
 # on Metal5.
 ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.05
-# Slack that timing repair at global route aims for, in ns. Global route estimates read setup
-# about 0.6 ns worse than the estimates after the tree, so setup is repaired there only where it
-# fails by more than 1 ns, and the rest is left to the ECO stage, which judges extracted parasitics.
-ROUTE_SETUP_MARGIN ?= -1.0
+# Slack that timing repair at global route aims for, in ns. Up to run P12 this was -1 ns, which
+# left the global route's -0.565 ns unrepaired for the ECO stage; the routed block then read
+# -2.551 ns on its extraction, and the ECO's repairs cost a route of 847 nets. With the estimates
+# calibrated to the extraction at the slow corner (SLOW_WIRE_CAP_SCALE), global route repairs
+# every failing path, before the detailed router has drawn a wire.
+ROUTE_SETUP_MARGIN ?= 0.0
 # Repair of slew, capacitance, fanout and timing at global route (1) or not (0)
 ROUTE_REPAIR ?= 1
 # Antenna repair at global route (1) or not (0), with diodes at a margin on the ratio
@@ -106,7 +119,8 @@ LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW L
   CORE_UTILIZATION DIE_ASPECT_RATIO DIE_AREA_LIMIT CORE_MARGIN CHANNEL_TRACKS CHANNEL_NET_MARGIN CHANNEL_DENSITY CHANNEL_MOUTH MACRO_HALO \
   SRAM_SMALL SRAM_LARGE SCAN_CHAINS SCAN_CHAINS_ACLK SCAN_ASYNC_PORTS \
   PLACE_DENSITY PLACE_ROUTABILITY PLACE_PAD REGISTER_FILE_PAD REGISTER_FILE_INFLATION PLACE_SETUP_MARGIN LAYOUT_DONT_USE \
-  SRAM_CLOCK_LEAD FILL_CELLS SC_GDS MACRO_GDS
+  SRAM_CLOCK_LEAD FILL_CELLS SC_GDS MACRO_GDS SLOW_WIRE_CAP_SCALE \
+  EXTRACTED_LAYER_CAPACITANCE
 LAYOUT_ENV = $(foreach name,$(LAYOUT_EXPORTS),$(name)='$($(name))')
 LAYOUT_SCRIPTS = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/picture.tcl $(FLOW_SDC) $(FUNC_SDC)
 # The build folder's own name is left out, so that it can be moved without rebuilding
@@ -143,7 +157,8 @@ $(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb,place,PLACE_ST
 # Clock tree
 # The tree's settings reach only this stage, so that a change to them leaves the earlier stages' stamps
 CTS_ENV = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_BUFFER=$(CTS_TREE_BUFFER) CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
-  CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE)
+  CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
+  CTS_SINK_REACH=$(CTS_SINK_REACH)
 $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,cts,$(CTS_ENV)))
 
 # Routing

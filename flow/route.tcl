@@ -65,6 +65,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     bring_members_into_fences
+    bring_bus_cells_into_channels
     legalize
     global_route -end_incremental -congestion_report_file [report_file route.congestion_design.rpt]
     check_congestion_report [report_file route.congestion_design.rpt]
@@ -87,6 +88,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     global_route -start_incremental
     bring_members_into_fences
+    bring_bus_cells_into_channels
     legalize
     global_route -end_incremental -congestion_report_file [report_file route.congestion_timing.rpt]
     check_congestion_report [report_file route.congestion_timing.rpt]

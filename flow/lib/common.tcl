@@ -48,6 +48,48 @@ proc read_constraints {} {
     fail "[llength $warnings] warnings while reading $::env(FLOW_SDC)"
   }
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  calibrate_wire_capacitance
+}
+
+# The kit's wire model (its setRC.tcl, a correlation on other designs) reads this block's wire
+# capacitance low. The flow's extraction of run P12's routed database (nominal rules, capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one), fitted over the 19,722 signal nets
+# longer than 20 um against each net's routed length on each layer, gives 0.208, 0.198, 0.224 and
+# 0.211 fF/um at the slow corner on Metal2 to Metal5, against the model's 0.169, 0.183, 0.166 and
+# 0.086: Metal5, a quarter of the wire and most of the long nets, at 2.5 times the model. The
+# global route's estimates of the nets of 100 to 200 fF read 1.5 times low, and its setup of
+# -0.565 ns came out at -2.551 ns on the extraction. The placement estimate (one average wire)
+# read 607 pF over all signal nets, where the extraction read 774 pF (1.275; 1.35 on nets of 100
+# to 200 fF). The resistance per um of estimated length came out at 0.91 of the model's (median of
+# 3,073 nets), so the resistances stand. Every estimate therefore takes the layer capacitances of
+# EXTRACTED_LAYER_CAPACITANCE at the slow corner and the same times 0.88 / 1.12 at the fast one,
+# and the average wire's capacitance times SLOW_WIRE_CAP_SCALE at the slow corner (at the fast
+# one the ratio is 1.275 x 0.88 / 1.12 = 1.00, and the model's stands). The resistances and
+# Metal1 are read from the kit's file, not copied.
+proc calibrate_wire_capacitance {} {
+  set file [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set extracted [dict create {*}$::env(EXTRACTED_LAYER_CAPACITANCE)]
+  set layers 0
+  set wires 0
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+      if {[dict exists $extracted $layer]} {
+        set slow [dict get $extracted $layer]
+        set_layer_rc -layer $layer -resistance $r -capacitance $slow -corner slow
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$slow * 0.88 / 1.12}] -corner fast
+        dict unset extracted $layer
+      }
+      incr layers
+    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind r c]} {
+      set_wire_rc $kind -resistance $r -capacitance [expr {$c * $::env(SLOW_WIRE_CAP_SCALE)}] -corner slow
+      incr wires
+    } elseif {[regexp {^\s*set_(layer|wire)_rc\s} $line] && ![regexp {^\s*set_layer_rc\s+-via\s} $line]} {
+      fail "unparsed wire model line in $file: $line"
+    }
+  }
+  if {$layers != 5 || $wires != 2 || [dict size $extracted] > 0} {
+    fail "wire model in $file: $layers of 5 layers, $wires of 2 wires, no layer for [dict keys $extracted]"
+  }
 }
 
 # Open a checkpoint with views and constraints

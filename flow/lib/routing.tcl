@@ -191,6 +191,64 @@ proc repair_routed_antennas {report drc_report} {
 # Bring fence members that lie outside their fence to its nearest point, and mark cells that repair
 # left unplaced as placed, so that the legalizer moves those over the SRAM column to its edge. Hold
 # repair at global route left 16 buffers that the legalizer could not place (DPL-0036, run P9).
+# Bring the cells on the SRAMs' signal nets that repair placed outside every channel of the SRAMs
+# that they serve back into one of them, before legalization. The route stages take the fences
+# out, and run P12's repairs put two buffers on bus nets outside their channels (one at the
+# column's west edge, one below its channel), which the floorplan check counts. The channels are
+# those that the check reads once the fences are gone; the cell goes into the nearest, a row and
+# a few sites inside it, so that the legalizer keeps it there.
+proc bring_bus_cells_into_channels {} {
+  set block [ord::get_db_block]
+  set allowed [dict create]
+  foreach entry [sram_channels] {
+    lassign $entry name fence insts
+    foreach inst $insts {
+      foreach net [sram_signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+          set cell [$iterm getInst]
+          if {[[$cell getMaster] isBlock] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+            continue
+          }
+          dict lappend allowed [$cell getName] $fence
+        }
+      }
+    }
+  }
+  set moved 0
+  set margin_x [dbu 2.0]
+  set margin_y [dbu 3.78]
+  dict for {name fences} $allowed {
+    set cell [$block findInst $name]
+    if {[$cell isFixed] || ![$cell isPlaced]} {
+      continue
+    }
+    lassign [$cell getLocation] x y
+    set master [$cell getMaster]
+    set best {}
+    foreach fence [lsort -unique $fences] {
+      lassign $fence left bottom right top
+      if {$x >= $left && $y >= $bottom && $y <= $top} {
+        set best {}
+        break
+      }
+      set inside_x [expr {min(max($x, $left + $margin_x), $right - [$master getWidth] - $margin_x)}]
+      set inside_y [expr {min(max($y, $bottom + $margin_y), $top - [$master getHeight] - $margin_y)}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $inside_x $inside_y]
+      }
+    }
+    if {$best ne {}} {
+      $cell setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    layout_log "$moved cells on SRAM bus nets brought into their channels"
+  }
+  return $moved
+}
+
 proc bring_members_into_fences {} {
   set clamped 0
   set unplaced 0
