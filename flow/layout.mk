@@ -113,6 +113,11 @@ GLOBAL_ROUTE_THREADS ?= 6
 ECO ?= auto
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
+# Overflow of the ECO's global route of the nets that it touched: 1 lets the detailed router take
+# it, whose remaining violations sign-off counts; 0 fails the stage. On a routed block the routed
+# wires fill whole tiles, and run P14's first round found one net whose route crossed two tiles
+# of no capacity left (overflow 1 each), next to its own pin.
+ECO_ALLOW_OVERFLOW ?= 1
 
 LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST \
   FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
@@ -169,7 +174,7 @@ ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MAR
   ROUTE_CLOCK_NDR=$(ROUTE_CLOCK_NDR) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) LAYOUT_THREADS=$(ROUTE_THREADS)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
-  ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
+  ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ECO_ALLOW_OVERFLOW) \
   LAYOUT_THREADS=$(ROUTE_THREADS)
 $(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV) LAYOUT_THREADS=$(GLOBAL_ROUTE_THREADS)))
 $(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
