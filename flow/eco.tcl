@@ -61,9 +61,38 @@ if {$::env(ECO) eq "auto" && !$failing} {
 # a net that the repair did not touch. Each such net's wires are destroyed and the route runs
 # again, at most three times; any other stop, or a fourth, fails the stage. The antenna rounds
 # below route through the same procedure.
+#
+# A global route with -allow_congestion marks the guides of the nets that it could not fit as
+# congested, and the detailed router then stops on them (DRT-0352). The antenna round of run P14's
+# first ECO round stopped so on 247 guides of 8 nets. Where ROUTE_ALLOW_OVERFLOW is 1, such guides
+# are handed to the detailed router as plain guides, and what it cannot route stays as violations,
+# which the stage logs and sign-off counts.
+proc uncongest_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  return $count
+}
 rename detailed_route_checked detailed_route_once
 proc detailed_route_checked {report} {
   set block [ord::get_db_block]
+  set congested [uncongest_guides]
+  if {$congested > 0} {
+    if {$::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
+      fail "$congested global route guides are congested"
+    }
+    layout_log "MISS: $congested congested global route guides handed to the detailed router as plain guides"
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route_once $report} result]} {
       return $result
