@@ -148,11 +148,22 @@ foreach scene {slow fast} {
 # antenna diodes that the route stage added have pins that no guide covers (GRT-0703 on run P12,
 # after 83 diodes). The touched nets are routed globally below by a global route of its own.
 
+# The routed register file's nets come out longer than any estimate: run P14's first round
+# repaired to +0.053 ns on its estimates and read -1.406 ns on its own route. Two of its moves did
+# most of that: a fanout buffer that repair_design sized as sg13g2_buf_1 drove 238 fF once routed,
+# and a buffer that repair_timing removed left read_select[118] driving 223 fF from its flop
+# (1.157 ns of slew). So the ECO's repair_design sizes for ECO_DESIGN_MARGIN percent more load and
+# slew, and its repair_timing keeps the buffers that are there.
 if {$electrical > 0} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 }
 if {[worst_slack $figures setup] < $setup_margin} {
-  repair_setup $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set removed [remove_rebuffer_chains]
+  layout_log "$removed chained rebuffer cells removed after setup repair"
+  if {$removed > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+  }
 }
 # Hold repair keeps setup: the SRAM capture paths have little setup slack to give
 if {[worst_slack $figures hold] < $hold_margin} {

@@ -111,7 +111,11 @@ GLOBAL_ROUTE_THREADS ?= 6
 # ECO on the routed database: auto repairs when the extracted block fails timing or electrical
 # limits, on repairs to the margins below in any case, off passes the database on
 ECO ?= auto
-ECO_SETUP_MARGIN ?= 0.05
+# Setup margin of the ECO's repair, in ns: run P14's routes of the repaired nets took back 0.1 to
+# 1.5 ns of what the repair gained on its estimates
+ECO_SETUP_MARGIN ?= 0.2
+# Margin on slew and capacitance of the ECO's repair_design, in percent
+ECO_DESIGN_MARGIN ?= 30
 ECO_HOLD_MARGIN ?= 0.05
 # Overflow of the ECO's global route of the nets that it touched: 1 lets the detailed router take
 # it, whose remaining violations sign-off counts; 0 fails the stage. On a routed block the routed
@@ -178,22 +182,24 @@ ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MAR
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
   ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_ANTENNA_REPAIR=$(ROUTE_ANTENNA_REPAIR) \
   ROUTE_CLOCK_NDR=$(ROUTE_CLOCK_NDR) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) LAYOUT_THREADS=$(ROUTE_THREADS)
-ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ECO_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ECO_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
   ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ECO_ALLOW_OVERFLOW) \
   LAYOUT_THREADS=$(ROUTE_THREADS)
 $(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV) LAYOUT_THREADS=$(GLOBAL_ROUTE_THREADS)))
 $(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
 
-# ECO on the routed database, in two rounds, each of which passes the database on unchanged when
-# nothing fails. The second judges the nets that the first routed again on their own extraction.
+# ECO on the routed database, in three rounds, each of which passes the database on unchanged when
+# nothing fails. Each round after the first judges the nets that the one before routed again on
+# their own extraction.
 $(eval $(call layout_stage,4_2_eco,$(LAYOUT_DIR)/4_route.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_route ECO_TO=4_2_eco))
 $(eval $(call layout_stage,4_3_eco,$(LAYOUT_DIR)/4_2_eco.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_2_eco ECO_TO=4_3_eco))
+$(eval $(call layout_stage,4_4_eco,$(LAYOUT_DIR)/4_3_eco.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_3_eco ECO_TO=4_4_eco))
 
 # Finish
 FINISH_OUTPUTS = $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/$(DESIGN_NAME).gds \
   $(LAYOUT_DIR)/5_final.slow.spef $(LAYOUT_DIR)/5_final.fast.spef
-$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_3_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
+$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_4_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
 
 $(FINISH_OUTPUTS): $(LAYOUT_DIR)/5_final.odb
 	@test -f $@ || { echo "layout: $@ is missing; remove $(LAYOUT_DIR)/5_final.inputs to finish again"; exit 1; }
@@ -260,7 +266,7 @@ place-check: $(LAYOUT_DIR)/2_2_stitched.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-eco: $(LAYOUT_DIR)/4_3_eco.odb
+eco: $(LAYOUT_DIR)/4_4_eco.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 
 layout-clean:
