@@ -10,7 +10,8 @@ proc microns2 {master} {
 
 # Name patterns of the cells that the flow adds, first match wins
 set classes {
-  tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* delaybuf_* */clkbuf_* */clkload*}
+  tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
+               */clkbuf_* */clkload* */clock_sink_buffer_*}
   hold        {hold* */hold*}
   repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* */fanout* */wire* */load_slew*
                */split* */rebuffer* */max_cap* */place*}
