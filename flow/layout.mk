@@ -189,17 +189,17 @@ ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ECO_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETU
 $(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV) LAYOUT_THREADS=$(GLOBAL_ROUTE_THREADS)))
 $(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
 
-# ECO on the routed database, in three rounds, each of which passes the database on unchanged when
-# nothing fails. Each round after the first judges the nets that the one before routed again on
-# their own extraction.
+# ECO on the routed database, in two rounds, each of which passes the database on unchanged when
+# nothing fails. The second judges the nets that the first routed again on their own extraction.
+# A third round on run P15's second (-0.339 ns, 1 endpoint) stopped with a crash of the resizer
+# (signal 11 in repair_timing), so the finish stage reads the second round's database.
 $(eval $(call layout_stage,4_2_eco,$(LAYOUT_DIR)/4_route.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_route ECO_TO=4_2_eco))
 $(eval $(call layout_stage,4_3_eco,$(LAYOUT_DIR)/4_2_eco.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_2_eco ECO_TO=4_3_eco))
-$(eval $(call layout_stage,4_4_eco,$(LAYOUT_DIR)/4_3_eco.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_3_eco ECO_TO=4_4_eco))
 
 # Finish
 FINISH_OUTPUTS = $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/$(DESIGN_NAME).gds \
   $(LAYOUT_DIR)/5_final.slow.spef $(LAYOUT_DIR)/5_final.fast.spef
-$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_4_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
+$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_3_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
 
 $(FINISH_OUTPUTS): $(LAYOUT_DIR)/5_final.odb
 	@test -f $@ || { echo "layout: $@ is missing; remove $(LAYOUT_DIR)/5_final.inputs to finish again"; exit 1; }
@@ -266,7 +266,7 @@ place-check: $(LAYOUT_DIR)/2_2_stitched.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-eco: $(LAYOUT_DIR)/4_4_eco.odb
+eco: $(LAYOUT_DIR)/4_3_eco.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 
 layout-clean:
