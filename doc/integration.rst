@@ -12,7 +12,8 @@ in the design plan (section Port budgets).
 
 The outline and the pins below were read from the pin placement database of the current floorplan,
 and the supply pins from its power grid database. Figures that only the final layout run can give
-stand in tables whose cells read (closing run) until that run has completed.
+are those of run P15 (commit b01cc1e), the closing run, which has not passed sign-off: setup at
+the slow corner misses by 0.338 ns on one endpoint and slew on four pins (see the README).
 
 
 Outline
@@ -212,8 +213,8 @@ top of it, and its size is set by the chip's supply budget, not by the block.
 =======  =====  ==================  ==================
 Rail     Limit  Static drop         Share of the limit
 =======  =====  ==================  ==================
-``VDD``  3%     (closing run)       (closing run)
-``VSS``  3%     (closing run)       (closing run)
+``VDD``  3%     0.16% (1.91 mV)     5%
+``VSS``  3%     0.30% (3.65 mV)     10%
 =======  =====  ==================  ==================
 
 The current that your grid must deliver follows from the power of the same workload run.
@@ -221,7 +222,7 @@ The current that your grid must deliver follows from the power of the same workl
 =================================================  ==================
 Figure                                             Value
 =================================================  ==================
-power over the workload run (typical corner)       (closing run)
+power over the workload run (typical corner)       40.10 mW
 =================================================  ==================
 
 
@@ -254,8 +255,8 @@ blocks, which means that your clock reaches the block's pins earlier by the inse
 =========  ==================  ==================
 Clock      Slow corner         Fast corner
 =========  ==================  ==================
-``clk``    (closing run)       (closing run)
-``aclk``   (closing run)       (closing run)
+``clk``    3.674 ns            1.472 ns
+``aclk``   3.942 ns            1.635 ns
 =========  ==================  ==================
 
 Ports
@@ -273,10 +274,10 @@ Slack of the final database
 =======  ======  ==================  ==================
 Mode     Corner  Worst setup slack   Worst hold slack
 =======  ======  ==================  ==================
-func     slow    (closing run)       (closing run)
-func     fast    (closing run)       (closing run)
-shift    slow    (closing run)       (closing run)
-shift    fast    (closing run)       (closing run)
+func     slow    -0.338 ns           +0.145 ns
+func     fast    +1.961 ns           +0.021 ns
+shift    slow    +12.216 ns          +0.145 ns
+shift    fast    +17.050 ns          +0.021 ns
 =======  ======  ==================  ==================
 
 
@@ -424,7 +425,7 @@ Views
      - Contents
    * - GDS
      - ``kenmare_kf.gds``
-     - 68.5 MB
+     - 69.0 MB
      - the routed block with the kit's standard cell and SRAM layouts merged in, without seal ring
        or metal fill
    * - LEF abstract
@@ -434,7 +435,7 @@ Views
        obstructions on Metal1 to Metal5, the TopMetal1 supply pins, nothing on TopMetal2
    * - netlist
      - ``kenmare_kf.v``
-     - 7.1 MB
+     - 7.2 MB
      - the final netlist without fill and well taps (the antenna diodes stay in, since the SPEF
        names their pins)
    * - Liberty
@@ -443,7 +444,7 @@ Views
      - timing models of the final database, each written with only its own corner loaded
    * - SPEF
      - ``kenmare_kf_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - 61 MB each
+     - 62 MB each
      - parasitics of the final database
    * - SDC
      - ``kenmare_kf.func.CORNER.sdc``, ``kenmare_kf.shift.CORNER.sdc``
@@ -451,7 +452,7 @@ Views
      - the block's constraints for each mode and corner, with every port budget resolved to a number
 
 
-The sizes are those of run P13's views (commit db8f3f3, a run that has not passed sign-off), on
+The sizes are those of run P15's views (commit b01cc1e, a run that has not passed sign-off), on
 which ``make check-views`` passed: every model within 20 ps of flat timing in 66 comparisons.
 
 ======  ================  ================  ===================

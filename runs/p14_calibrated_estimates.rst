@@ -176,3 +176,67 @@ check fails: ``wire9165`` and ``wire9166``, two buffers of the placement stage's
 ``u_history.u_sram[0]``'s bus, lie at x = 990.72 um, 1.76 um west of the SRAM column, where the
 legalizer left them; the clamp of commit 6daf527 acts only on the repairs at global route and in
 the ECO.
+
+Run P15: the ECO sized for the routed loads
+-------------------------------------------
+
+Commit c65f07e changed the ECO only: its ``repair_design`` sizes for 30% more load and slew than
+the limits (``ECO_DESIGN_MARGIN``), its ``repair_timing`` keeps the buffers that are there
+(``-skip_buffer_removal``) and aims for +0.2 ns (``ECO_SETUP_MARGIN``), and a third round judged
+the second. Run P15 is ``make signoff SIGNOFF_FLAGS=--record`` on a clone with its own build
+folder, which took the stages up to the detailed route from run P14's build (their content stamps
+matched, so the routed database is run P14's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run P14
+     - Run P15
+   * - first ECO round: repair
+     - 121 cells, 269 nets
+     - 349 cells, 760 nets; antenna rounds of 40 and 1 nets
+   * - routed after the first round
+     - -1.406 ns, 8 endpoints
+     - -0.681 ns, 12 endpoints, TNS -1.88 ns
+   * - second round: repair
+     - 12 cells, 34 nets
+     - 42 cells, 103 nets; 4.05 m of wire, 408,272 vias
+   * - routed after the second round
+     - -0.660 ns, 1 endpoint
+     - -0.339 ns, 1 endpoint; hold +0.161 / +0.035 ns
+
+The third round stopped with signal 11 in the resizer's ``repair_timing`` on the second round's
+database (its first iteration, at -0.339 ns), so commit b01cc1e took it out again; the finish
+stage, the views, the sign-off run and the own checks ran at that commit, and ``signoff/pending``
+was brought up to date during the sign-off run (commit 0f39f19).
+
+Sign-off (signoff 1.6d): **SIGNOFF FAIL**, 26 checks pass. The one failed check is ``clocks``,
+and only on its pending row: nothing failed under ``kenmare_kf:clocks:slew/*`` any more (clock
+slew 148.85 ps on ``u_register_file/entry[272]`` at the typical corner, limit 150). With that row
+taken out (commit 8e7cd0f), ``signoff run --only clocks,electrical,slack`` on the same database
+read clocks PASS (16 of 16) and slack and electrical open: SIGNOFF PARTIAL. Open:
+
+- setup ``func`` slow -0.338 ns, 1 of 11,580 endpoints (``read_select[53]`` through read port 1
+  into ``u_lane[0].operand_b[20]``); typical +1.579, fast +1.961; ``shift`` +12.216 / +15.287 /
+  +17.050 ns.
+- slew: 4 pins at the slow corner, up to 2.879 ns against 2.507 ns (``u_register_file/_09047_/A_N``,
+  ``_09046_/Y``, register file read multiplexer nets); capacitance passes.
+
+Passed: hold +0.145 / +0.073 / +0.021 ns slow / typical / fast in both modes; port skew 0.254 ns on
+``clk`` and 0.012 ns on ``aclk``; routing, DRC, LVS, antenna; IR drop 0.16% (VDD) and 0.30% (VSS);
+power 40.10 mW; bench, coverage, equiv, gatesim, mutants, structure, macros, sdc. The record check
+wrote 17 figures to ``runs/signoff.csv`` (``--record``).
+
+Own checks on the final database: SRAM input registers, four-state reset, scan shift through
+every chain, SRAM clock lead (1.883 / 0.765 ns) and ``aclk`` minus ``clk`` (+0.268 / +0.163 ns),
+the views check (66 comparisons within 20 ps) and the cell classes (46,437 cells, 788,587 um2,
+37.7% over synthesis) pass; the register file report was written (``runs/register_file.rst``,
+worst port -0.339 ns). The floorplan check fails on the same two placement buffers as in run P14
+(``wire9165``, ``wire9166``).
+
+The remaining miss sits where the ECO's estimates and the router disagree: each round gains on
+its estimates (+0.204 ns in the second round) what the route of the register file's read nets
+takes back. What is left to try, not tried here: estimates of the register file's nets scaled by
+their own measured ratio (1.41, against 1.3 for the block), or the read-select fanout trees built
+before the route with the calibrated estimates and left alone by the ECO.

@@ -177,3 +177,27 @@ folder under the run's name.
      - 0 after each ECO round's route
      - 771,741
      - 45,715 (no fill)
+   * - P14 (``p14_calibrated_estimates.rst``)
+     - 6daf527 to the detailed route; ECO, finish and sign-off at 5b89818
+     - sign-off run (``make signoff``), two ECO rounds
+     - +0.118 placed; +0.062 after the tree; -1.287 at global route, -1.019 after its repairs;
+       -1.478 routed; -0.660 at sign-off (slow corner, ``func``)
+     - -13.91 at global route; -4.46 routed, before the ECO; 1 of 11,580 endpoints misses at
+       sign-off
+     - +0.024 after the tree; +0.020 (fast) at sign-off
+     - 0
+     - router violations 26,905, 9,704, 8,856, 500 and 145 after iterations 0 to 4, 0 from
+       iteration 37; 0 after each ECO round; sign-off DRC, LVS, antenna and routing checks clean
+     - 718,319 placed; 783,287 at sign-off
+     - 42,487 placed; 46,175 at sign-off (no fill)
+   * - P15 (``p14_calibrated_estimates.rst``)
+     - stages to the detailed route from run P14 (6daf527); ECO at c65f07e; finish and sign-off at
+       b01cc1e
+     - sign-off run (``make signoff SIGNOFF_FLAGS=--record``), two ECO rounds (a third crashed)
+     - -1.478 routed; -0.681 after the first ECO round; -0.338 at sign-off (slow corner, ``func``)
+     - -1.88 after the first round; 1 of 11,580 endpoints misses at sign-off
+     - +0.021 (fast) at sign-off
+     - 0
+     - 0 after each ECO round's route; sign-off DRC, LVS, antenna and routing checks clean
+     - 788,587 at sign-off
+     - 46,437 at sign-off (no fill)

@@ -11,24 +11,29 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-*Run P12 routed and finished (drawn by the finish stage): cells and fill of the logic region west
+*Run P15 routed and finished (drawn by the finish stage): cells and fill of the logic region west
 of the SRAM column and of the four channels, and the supply straps (signal wires not drawn).*
 
-The block is **not signed off**. Run P12 (commit 0caf703 with the ECO stage of commit 4cc05d4;
-`runs/p12_register_file_room.rst`) is the first run on the redesigned floorplan that routed to
-zero detailed-route violations and reached its sign-off run: routing, DRC (862 rules), LVS,
-antenna, hold at every corner in both modes, port skew and IR drop pass there. It fails setup at
-the slow corner in `func` (-3.311 ns, 698 of 11,580 endpoints, the register file's reads into the
-lanes), the slew and capacitance limits on the same read nets, the 150 ps clock slew on nine
-clock pins, and two of the project's own checks (two bus cells outside their channels; the
-hand-off SPEF names antenna diodes that the hand-off netlist leaves out). What made the route
-converge is the placement: the register file, where run P11's router spent its tail, is now
-placed as cells 1.6 times as wide at a target density of 0.75, which took its tiles from 62% to
-46% full; the router went from 30,687 / 2,077 / 907 violations after iterations 0, 3 and 4 (run
-P11, which never finished) to 26,916 / 452 / 76 and to zero. The setup miss comes from the
-routed ECO, which repairs on placement estimates for every net while the routed read nets are
-far longer: a second ECO round (commit ee87c3e, run P13, no sign-off run) took the finish
-stage's extracted setup from -3.312 to -3.134 ns and the failing endpoints from 700 to 366.
+The block is **not signed off**: two limits stay open in the closing run, setup by 0.338 ns on one
+endpoint and slew on four pins, each listed in `signoff/pending`.
+Run P15 (`make signoff SIGNOFF_FLAGS=--record` on a clone, finished at commit b01cc1e; `runs/p14_calibrated_estimates.rst`)
+misses setup at the slow corner in `func` by 0.338 ns on 1 of 11,580 endpoints (a register file
+read into a lane) and the slew limit on 4 pins of the register file's read multiplexers (2.879 ns
+against 2.507 ns); the floorplan check of the project fails on two placement buffers 1.76 um
+outside their channel. Its full sign-off run read SIGNOFF FAIL only because `signoff/pending` still
+held a clock slew row under which nothing failed; with the row taken out, `signoff run --only
+clocks,electrical,slack` on the same database reads clocks PASS and slack and electrical open. Routing, DRC, LVS, antenna, hold at every corner in both modes, clock slew (148.85 ps), port
+skew, capacitance, IR drop, power, bench, coverage, equivalence, gate-level simulation and mutants
+pass, and `runs/signoff.csv` holds the run's figures.
+
+What moved the block from run P12's -3.311 ns is the estimate: the kit's wire model gives Metal5
+half the capacitance that this flow's extraction reads on it (0.086 against 0.211 fF/um), and the
+placement estimate read the block's wire 1.275 times low, so every repair before the route saw
+loads that the routed register file does not have. Every estimate is now calibrated to a fit of
+run P12's extraction, global route repairs setup to 0 ns, and the ECO sizes its repairs with
+margin and keeps the buffers it finds. Routed setup before the ECO went from -2.551 ns (1,136
+endpoints) to -1.478 ns (11 endpoints); the clock tree's far pins get sink buffers, which took
+the clock slew misses from 9 pins (237.71 ps, run P12) to none (148.85 ps, run P15).
 
 **RTL freeze.** The RTL is frozen at commit 5a072c2, the last change to `rtl/`. From then on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -45,50 +50,48 @@ its trials are in `runs/p9_floorplan.rst`.
 
 ## Targets and results
 
-Figures name their run (records in `runs/`) and the commit it was made from. Run P12 is
-`make signoff` on the main checkout at commit 0caf703, with the ECO stage of commit 4cc05d4 (the
-stages up to global route were taken from its placement trial, whose content stamps matched).
-Its sign-off run is the first on the redesigned floorplan; earlier sign-off figures (run P8) were
-on the old floorplan and are no longer quoted.
+Figures name their run (records in `runs/`) and the commit it was made from. Run P15 is
+`make signoff SIGNOFF_FLAGS=--record` on a clone of the repository, with the stages up to the
+detailed route taken from run P14 (commit 6daf527; their content stamps matched), the two ECO
+rounds run at commit c65f07e and the finish stage, the views, the sign-off run and the own checks
+at commit b01cc1e (`signoff/pending` was updated during the sign-off run, at 0f39f19). Run P14
+(`make signoff` on its own clone, commits 6daf527 to 5b89818) is the run before it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um, 53.1% at the floorplan | P9 to P12 |
-| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 in its first pass (37.8% of the derated capacity, 4.98 m of wire), every clock net keeping its non-default rule | P12, 0caf703 |
-| detailed route to zero violations | 0 after the router's last iteration (26,916, 9,680, 8,922, 452, 76 after iterations 0 to 4), 0 after antenna repair (83 diodes) and 0 after the ECO's route; sign-off: 0 opens of 45,459 signal nets, 0 shorts, 0 rule violations | P12 |
-| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | **fails**: -3.311 ns at the slow corner in `func` (698 of 11,580 endpoints, `read_select` registers through the register file's read multiplexers into the lanes); +1.436 ns typical, +1.877 ns fast; `shift` +11.798 / +15.109 / +17.001 ns. Before the ECO: -2.551 ns routed; +0.219 ns after the tree | P12 |
-| hold at every corner | +0.138 ns slow, +0.074 ns typical, +0.048 ns fast, in `func` and `shift` | P12 |
+| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um, 53.1% at the floorplan | P9 to P15 |
+| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 in its first pass (37.79% of the derated capacity, 4.99 m of wire), every clock net keeping its non-default rule | P14, 6daf527 |
+| detailed route to zero violations | 0 after the router's iteration 37 (26,905, 9,704, 8,856, 500, 145 after iterations 0 to 4), 0 after antenna repair and 0 after each ECO round's route; sign-off: routing, DRC and LVS clean, 4.05 m of wire, 408,350 vias | P14, P15 |
+| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | **fails** by 0.338 ns at the slow corner in `func` (1 of 11,580 endpoints, `read_select[53]` through read port 1 into `u_lane[0].operand_b[20]`); +1.579 ns typical, +1.961 ns fast; `shift` +12.216 / +15.287 / +17.050 ns. Routed before the ECO: -1.478 ns (11 endpoints, P14) | P15 |
+| hold at every corner | +0.145 ns slow, +0.073 ns typical, +0.021 ns fast, in `func` and `shift` | P15 |
 | `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints |
-| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | on the final database with sign-off parasitics: lead 1.833 ns and 0.730 ns, `aclk` minus `clk` -0.091 ns (slow) and +0.022 ns (fast) | P12, `make signoff-checks` |
-| clock trees within the fanout limit of 8, clock slew at most 150 ps, port skew at most 0.5 ns | `sg13g2_buf_8` root and inner levels, `sg13g2_buf_4` leaves of at most 8 flops (40,851 um2 of tree at sign-off); port skew 0.174 ns on `clk` (451 port registers) and 0.013 ns on `aclk` at the slow corner; **clock slew fails** on 9 of 5,491 clock pins at the typical corner (237.71 ps, `u_gain_memory` capture registers) | P12 |
-| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains (770 or 771) and 1 `aclk` chain (99), shifted through every chain of the stitched and of the final database | `make test`, P12 |
-| static IR drop 3% per rail | sign-off 0.20% (VDD) and 0.23% (VSS) at the workload power | P12 |
-| about 32,000 placed cells (ceiling 64,000) | 35,852 synthesized (27,606 logic, 5,491 flops); 42,193 placed (710,691 um2, 59.4% with the SRAMs); 45,683 at sign-off without fill (770,988 um2, 34.7% over synthesis: scan 79,596 um2, repair 59,144, tree 40,851, hold 15,564, ties 14,559, ports 5,109, antenna diodes 2,030) | P12, `make cell-classes` |
+| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | on the final database with sign-off parasitics: lead 1.883 ns and 0.765 ns, `aclk` minus `clk` +0.268 ns (slow) and +0.163 ns (fast) | P15, `make signoff-checks` |
+| clock trees within the fanout limit of 8, clock slew at most 150 ps, port skew at most 0.5 ns | `sg13g2_buf_8` root and inner levels, `sg13g2_buf_4` leaves and sink buffers; port skew 0.254 ns on `clk` (451 port registers) and 0.012 ns on `aclk` at the slow corner; clock slew at most 148.85 ps at the typical corner (`u_register_file/entry[272]`) | P15 |
+| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains (770 or 771) and 1 `aclk` chain (99), shifted through every chain of the stitched and of the final database | `make test`, P15 |
+| static IR drop 3% per rail | sign-off 0.16% (VDD) and 0.30% (VSS) at the workload power | P15 |
+| about 32,000 placed cells (ceiling 64,000) | 35,852 synthesized (27,606 logic, 5,491 flops); 42,487 placed (718,319 um2, P14); 46,437 at sign-off without fill (788,587 um2, 37.7% over synthesis: scan 79,665 um2, repair 71,965, tree 43,720, hold 17,115, ties 14,559, ports 5,118, antenna diodes 1,589) | P14, P15, `make cell-classes` |
 | clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis |
 | update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles (`FIGURE update_cycles`, `round_cycles`) | bench |
 | bit-exact against the model | 9 bench runs pass; mutants 29 of 30 and 19 of 20 caught, the two survivors proved equivalent at the ports (`tests/formal`); 99.9% lines, 99.2% branches | `signoff run --only`, `make test` |
-| DRC, LVS, antenna, slew and capacitance on the routed block | DRC 862 rules clean, LVS clean (125,250 instances, 45,803 nets, 364 ports), 0 antenna nets; **slew fails** up to 3.516 ns against 2.507 ns (99 pins) and **capacitance fails** up to 508 fF against 300 fF (36 pins), at the slow corner, on the register file's read-select and read-multiplexer nets | P12 |
-| power at the workload | 39.82 mW at the typical corner | P12 |
-| register file report | `runs/register_file.rst` (generated by `make register-file-report`) on run P12's final database: worst port slack -3.312 ns | P12 |
+| DRC, LVS, antenna, slew and capacitance on the routed block | DRC and LVS clean, 0 antenna nets, capacitance within its limit; **slew fails** on 4 pins at the slow corner, up to 2.879 ns against 2.507 ns (`u_register_file/_09047_/A_N`, read multiplexer nets) | P15 |
+| power at the workload | 40.10 mW at the typical corner | P15 |
+| register file report | `runs/register_file.rst` (generated by `make register-file-report`) on run P15's final database: 21.6% of standard-cell area, worst port -0.339 ns (read port 1), all others +0.048 to +0.551 ns | P15 |
+| record | `runs/signoff.csv` written by run P15 (`--record`, 17 figures) | P15 |
 
 Open items (each miss of the sign-off run is also a row of `signoff/pending`):
 
-- Setup at the slow corner in `func` (-3.311 ns at run P12's sign-off; -3.134 ns after the
-  second ECO round of run P13, by the finish stage's own extraction) and the slew and capacitance
-  limits, all on the register file's read-select and read-multiplexer nets (`read_select[103]`
-  drives 443 fF after the second round). The ECO's repair estimates every net from placement and
-  so does not see these nets' routed load; its own estimates (+0.491 and +1.090 ns) are 3 to 4 ns
-  better than the routed result. The repair has to work on the extracted loads.
-- Clock slew of 237.71 ps against 150 ps at the typical corner on nine `u_gain_memory` capture
-  register clock pins; not yet diagnosed.
-- The floorplan check fails on run P12's final database: two repair buffers on SRAM bus nets
-  (`wire12635`, `load_slew7525`) lie outside their channels.
-- The check of the hand-off views failed on run P12: STA warned on the views' SPEF, which names
-  the antenna diodes, while the hand-off netlist left them out. The netlist keeps the diodes since
-  commit db8f3f3, and `make check-views` passed on run P13's views (every model within 20 ps of
-  flat timing in 66 comparisons).
-- `runs/signoff.csv` (`signoff run --record`), the view sizes in the integration notes, the
-  release run (`signoff run --release`) and release 1.0 wait for a run that passes.
+- Setup at the slow corner in `func` (-0.338 ns, 1 endpoint) and the slew limit (4 pins, up to
+  2.879 ns): the register file's read-select and read-multiplexer nets come out longer once routed
+  than any estimate of them, so each ECO round gains on its estimates what its route takes back
+  (run P14: +0.053 ns estimated, -1.406 ns routed after the first round). A third ECO round on
+  run P15 crashed in the resizer (signal 11 in `repair_timing`) and was taken out.
+- Clock slew passes with 1.15 ps to spare (148.85 ps on `u_register_file/entry[272]`, an entry
+  clock leaf with about 1.2 mm of wire, 146 um from its driver and so under the sink buffers'
+  reach); run P14 read 151.62 ps on the same pin.
+- The floorplan check fails on two repair buffers of the placement stage (`wire9165`,
+  `wire9166`, runs P14 and P15) 1.76 um west of the SRAM column; the clamp of commit 6daf527 acts only on
+  the repairs at global route and in the ECO.
+- The release run (`signoff run --release`) and release 1.0 wait for a run that passes.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
