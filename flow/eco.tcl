@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib routing.tcl]
+source [file join [file dirname [info script]] lib eco_repair.tcl]
 
 set ::clock_tree_built 1
 # The stage runs in rounds: ECO_FROM names the database that it reads, ECO_TO the one it writes,
@@ -148,31 +149,47 @@ foreach scene {slow fast} {
 # antenna diodes that the route stage added have pins that no guide covers (GRT-0703 on run P12,
 # after 83 diodes). The touched nets are routed globally below by a global route of its own.
 
-# The routed register file's nets come out longer than any estimate: run P14's first round
-# repaired to +0.053 ns on its estimates and read -1.406 ns on its own route. Two of its moves did
-# most of that: a fanout buffer that repair_design sized as sg13g2_buf_1 drove 238 fF once routed,
-# and a buffer that repair_timing removed left read_select[118] driving 223 fF from its flop
-# (1.157 ns of slew). So the ECO's repair_design sizes for ECO_DESIGN_MARGIN percent more load and
-# slew, and its repair_timing keeps the buffers that are there.
-if {$electrical > 0} {
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-}
-if {[worst_slack $figures setup] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-  set removed [remove_rebuffer_chains]
-  layout_log "$removed chained rebuffer cells removed after setup repair"
-  if {$removed > 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+# ECO_REPAIR names the round's repair. "resizer": the resizer's repairs, on estimates for the
+# nets that they change. "extracted": resizing and buffering judged on the extraction (see
+# lib/eco_repair.tcl), which the last round uses to clear what the resizer's estimates missed.
+if {$::env(ECO_REPAIR) eq "extracted"} {
+  repair_on_extraction $setup_margin $hold_margin [string map {. _} eco_$to]
+  timing_summary "after the repair on the extraction"
+  set electrical [electrical_violations [report_file $to.electrical_repaired.rpt]]
+  layout_log "$electrical slew, capacitance and fanout violations after the repair on the extraction"
+} elseif {$::env(ECO_REPAIR) ne "resizer"} {
+  fail "ECO_REPAIR is $::env(ECO_REPAIR), not resizer or extracted"
+} else {
+  # The routed register file's nets come out longer than any estimate: run P14's first round
+  # repaired to +0.053 ns on its estimates and read -1.406 ns on its own route. Two of its moves did
+  # most of that: a fanout buffer that repair_design sized as sg13g2_buf_1 drove 238 fF once routed,
+  # and a buffer that repair_timing removed left read_select[118] driving 223 fF from its flop
+  # (1.157 ns of slew). So the ECO's repair_design sizes for ECO_DESIGN_MARGIN percent more load and
+  # slew, and its repair_timing keeps the buffers that are there.
+  if {$electrical > 0} {
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+  }
+  if {[worst_slack $figures setup] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+    set removed [remove_rebuffer_chains]
+    layout_log "$removed chained rebuffer cells removed after setup repair"
+    if {$removed > 0} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+    }
+  }
+  # Hold repair keeps setup: the SRAM capture paths have little setup slack to give
+  if {[worst_slack $figures hold] < $hold_margin} {
+    # The resizer legalizes its own hold buffers and can fail on one that it puts over an SRAM;
+    # the legalization below moves such cells off the column
+    if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+      layout_log "MISS: hold repair stopped: $message"
+    }
   }
 }
-# Hold repair keeps setup: the SRAM capture paths have little setup slack to give
-if {[worst_slack $figures hold] < $hold_margin} {
-  # The resizer legalizes its own hold buffers and can fail on one that it puts over an SRAM;
-  # the legalization below moves such cells off the column
-  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-    layout_log "MISS: hold repair stopped: $message"
-  }
-}
+# Cells on SRAM bus nets that lie outside their channel move in before the lock below, so that
+# the legalizer places them and their nets are routed again: run P15's floorplan check found two
+# buffers of the placement's repair 1.76 um west of the SRAM column, which no later stage moved.
+bring_bus_cells_into_channels
 # Only new and resized cells may move: the legalizer otherwise shifted 19,300 cells of run P8's
 # routed database around 1,000 repaired ones, and their 33,449 wires had to be routed again.
 # Every cell that the repair left as it was is locked while it runs.

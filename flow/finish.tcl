@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lib clocks.tcl]
 source [file join [file dirname [info script]] lib picture.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_3_eco
+load_stage 4_4_eco
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)
 

@@ -128,6 +128,13 @@ ECO_ALLOW_OVERFLOW ?= 1
 # on two tiles, and the antenna round after its route then stopped on the congested guides
 # (DRT-0352).
 ECO_LAYER_ADJUSTMENTS ?= Metal2 0 Metal3 0 Metal4 0 Metal5 0
+# The last round's repair on the extraction (flow/lib/eco_repair.tcl): the buffer that it puts
+# beside a driver without a larger size, and the slew at that driver's output, in ns, from which
+# it tries one. Run P15's misses had 1.0 to 1.5 ns there (sg13g2_o21ai_1 and sg13g2_nand3_1 on
+# 60 to 100 fF of routed wire); sg13g2_buf_4 drives the register file's longest routed nets
+# (290 fF) at about 0.6 ns.
+ECO_BUFFER_CELL ?= sg13g2_buf_4
+ECO_BUFFER_SLEW ?= 0.6
 
 LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST \
   FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
@@ -183,23 +190,27 @@ ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MAR
   ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_ANTENNA_REPAIR=$(ROUTE_ANTENNA_REPAIR) \
   ROUTE_CLOCK_NDR=$(ROUTE_CLOCK_NDR) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) LAYOUT_THREADS=$(ROUTE_THREADS)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ECO_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
+  ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
   ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ECO_ALLOW_OVERFLOW) \
   LAYOUT_THREADS=$(ROUTE_THREADS)
 $(eval $(call layout_stage,4_1_global_route,$(LAYOUT_DIR)/3_cts.odb flow/lib/routing.tcl,route,ROUTE_STEP=global $(ROUTE_ENV) LAYOUT_THREADS=$(GLOBAL_ROUTE_THREADS)))
 $(eval $(call layout_stage,4_route,$(LAYOUT_DIR)/4_1_global_route.odb flow/lib/routing.tcl,route,ROUTE_STEP=detail $(ROUTE_ENV)))
 
-# ECO on the routed database, in two rounds, each of which passes the database on unchanged when
+# ECO on the routed database, in three rounds, each of which passes the database on unchanged when
 # nothing fails. The second judges the nets that the first routed again on their own extraction.
-# A third round on run P15's second (-0.339 ns, 1 endpoint) stopped with a crash of the resizer
-# (signal 11 in repair_timing), so the finish stage reads the second round's database.
-$(eval $(call layout_stage,4_2_eco,$(LAYOUT_DIR)/4_route.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_route ECO_TO=4_2_eco))
-$(eval $(call layout_stage,4_3_eco,$(LAYOUT_DIR)/4_2_eco.odb flow/lib/routing.tcl,eco,$(ECO_ENV) ECO_FROM=4_2_eco ECO_TO=4_3_eco))
+# The first two repair with the resizer; the third repairs on the extraction itself, resizing and
+# buffering only what it can judge there (a third resizer round on run P15's second, -0.339 ns on
+# 1 endpoint, stopped with a crash of the resizer, signal 11 in repair_timing).
+ECO_INPUTS = flow/lib/routing.tcl flow/lib/eco_repair.tcl
+$(eval $(call layout_stage,4_2_eco,$(LAYOUT_DIR)/4_route.odb $(ECO_INPUTS),eco,$(ECO_ENV) ECO_FROM=4_route ECO_TO=4_2_eco ECO_REPAIR=resizer))
+$(eval $(call layout_stage,4_3_eco,$(LAYOUT_DIR)/4_2_eco.odb $(ECO_INPUTS),eco,$(ECO_ENV) ECO_FROM=4_2_eco ECO_TO=4_3_eco ECO_REPAIR=resizer))
+$(eval $(call layout_stage,4_4_eco,$(LAYOUT_DIR)/4_3_eco.odb $(ECO_INPUTS),eco,$(ECO_ENV) ECO_FROM=4_3_eco ECO_TO=4_4_eco ECO_REPAIR=extracted))
 
 # Finish
 FINISH_OUTPUTS = $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(LAYOUT_DIR)/$(DESIGN_NAME).gds \
   $(LAYOUT_DIR)/5_final.slow.spef $(LAYOUT_DIR)/5_final.fast.spef
-$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_3_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
+$(eval $(call layout_stage,5_final,$(LAYOUT_DIR)/4_4_eco.odb flow/lib/routing.tcl flow/lib/clocks.tcl,finish,RCX_RULES=$(RCX_RULES)))
 
 $(FINISH_OUTPUTS): $(LAYOUT_DIR)/5_final.odb
 	@test -f $@ || { echo "layout: $@ is missing; remove $(LAYOUT_DIR)/5_final.inputs to finish again"; exit 1; }
@@ -266,7 +277,7 @@ place-check: $(LAYOUT_DIR)/2_2_stitched.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-eco: $(LAYOUT_DIR)/4_3_eco.odb
+eco: $(LAYOUT_DIR)/4_4_eco.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 
 layout-clean:
