@@ -270,6 +270,69 @@ proc repair_electrical_on_extraction {buffer prefix} {
   return $fixed
 }
 
+# Clock slew: sign-off bars 150 ps at the typical corner, which the ECO does not load, and run
+# P15's worst clock pin read 148.85 ps there and 232 ps at the slow corner (run P14: 151.62 ps on
+# the same pin, a leaf net of 244 fF with its loads 400 um apart). A clock net whose slow slew
+# passes ECO_CLOCK_SLEW_SLOW gets its driver at the smallest larger size that brings it under, where
+# setup and hold keep what eco_state_kept asks.
+proc resize_clock_drivers_on_extraction {hold_margin} {
+  set limit $::env(ECO_CLOCK_SLEW_SLOW)
+  set drivers [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst [net_clock_slew [$net getName]]
+    if {$worst > $limit} {
+      set driver [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name $driver] [list [$net getName] $worst]
+      }
+    }
+  }
+  set resized 0
+  dict for {driver entry} $drivers {
+    lassign $entry net worst
+    set inst [get_cells -of_objects [get_pins $driver]]
+    set original [get_property $inst ref_name]
+    set state [eco_state]
+    set chosen $original
+    foreach drive [larger_drives $original] {
+      replace_cell $inst $drive
+      if {[net_clock_slew $net] <= $limit && [eco_state_kept $state [lindex $state 0] $hold_margin]} {
+        set chosen $drive
+        break
+      }
+    }
+    replace_cell $inst $chosen
+    if {$chosen ne $original} {
+      incr resized
+      layout_log [format "clock slew: %s %s -> %s, %.3f -> %.3f ns at the slow corner" \
+        [get_full_name $inst] $original $chosen $worst [net_clock_slew $net]]
+    } else {
+      layout_log [format "MISS: clock slew: no size of %s brings %s under %.3f ns (%.3f ns)" \
+        [get_full_name $inst] $net $limit $worst]
+    }
+  }
+  return $resized
+}
+
+# Worst slew at the clock pins of the registers on a net (the pins that sign-off's clock slew
+# check reads; the tree's own buffer inputs are left out)
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # The whole repair: first the buffers, while the resizer's view of the parasitics is still the
 # one it estimated and read (it refuses to insert a buffer once the timer has resized cells on its
 # own: EST-0104, inconsistent parasitics state), then the resizes. A slew or capacitance miss that
@@ -280,5 +343,6 @@ proc repair_on_extraction {margin hold_margin prefix} {
   incr buffered [buffer_on_extraction $margin $hold_margin $prefix]
   set resized [repair_electrical_on_extraction 0 $prefix]
   incr resized [resize_on_extraction $margin $hold_margin 4]
+  incr resized [resize_clock_drivers_on_extraction $hold_margin]
   layout_log "repair on the extraction: $buffered buffers, $resized cells resized"
 }
