@@ -206,6 +206,71 @@ layout_log "$locked unchanged cells locked for the legalizer"
 bring_members_into_fences
 bring_bus_cells_into_channels
 legalize
+# The legalizer can put a bus cell back outside its channel, onto the nearest free site west of
+# the SRAM column, when the channel's first sites are taken: run P16's first round moved two
+# buffers 2 um into the history channel, onto the locked buffers of the same bus, and the
+# legalizer returned them to where they were. Such cells move deeper into the channel, 10 um a
+# try, with every other cell locked.
+proc bus_cells_outside_channels {} {
+  set block [ord::get_db_block]
+  set allowed [dict create]
+  foreach entry [sram_channels] {
+    lassign $entry name fence insts
+    foreach inst $insts {
+      foreach net [sram_signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+          set cell [$iterm getInst]
+          if {[[$cell getMaster] isBlock] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+            continue
+          }
+          dict lappend allowed [$cell getName] $fence
+        }
+      }
+    }
+  }
+  set outside {}
+  dict for {name fences} $allowed {
+    set cell [$block findInst $name]
+    lassign [$cell getLocation] x y
+    set inside 0
+    foreach fence [lsort -unique $fences] {
+      lassign $fence left bottom right top
+      if {$x >= $left && $y >= $bottom && $y <= $top} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend outside [list $cell [lindex [lsort -unique $fences] 0]]
+    }
+  }
+  return $outside
+}
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  set outside [bus_cells_outside_channels]
+  if {[llength $outside] == 0} {
+    break
+  }
+  set moving [lmap entry $outside {[lindex $entry 0] getName}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moving} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach entry $outside {
+    lassign $entry cell fence
+    lassign $fence left bottom right top
+    $cell setPlacementStatus PLACED
+    lassign [$cell getLocation] x y
+    set inside_y [expr {min(max($y, $bottom + [dbu 3.78]), $top - [[$cell getMaster] getHeight] - [dbu 3.78])}]
+    $cell setLocation [expr {$left + [dbu [expr {10.0 * $attempt}]]}] $inside_y
+  }
+  layout_log "[llength $outside] bus cells outside their channels after legalizing, moved [expr {10 * $attempt}] um into them"
+  legalize
+}
+if {[llength [bus_cells_outside_channels]] > 0} {
+  layout_log "MISS: [llength [bus_cells_outside_channels]] bus cells stay outside their channels"
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
