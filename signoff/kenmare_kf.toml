@@ -60,13 +60,15 @@ build = "make synth"
 command = "make check-sram-inputs"
 says = "not tied inactive"
 
-# A timing model written with another corner's parasitics must stop the view check. The build
-# makes the views again with -o, so that make leaves the layout stages behind the final database.
+# A timing model written with another corner's parasitics must stop the view check, which then
+# prints "model ... ns against flat ... ns"; its heading says "against flat" on a clean copy too,
+# as the release run on run P16's database found. The build makes the views again with -o, so
+# that make leaves the layout stages behind the final database.
 [[fault]]
 patch = "signoff/faults/model_fast_parasitics.patch"
 build = "make -o build/layout/5_final.odb views"
 command = "make check-views"
-says = "against flat"
+says = "ns against flat"
 release = true
 needs = ["build/layout/5_final.v", "build/layout/5_final.slow.spef", "build/layout/5_final.fast.spef",
   "build/views/kenmare_kf.v", "build/views/kenmare_kf_slow.spef", "build/views/kenmare_kf_typ.spef",
