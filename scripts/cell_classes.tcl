@@ -13,8 +13,8 @@ set classes {
   tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
                */clkbuf_* */clkload* */clock_sink_buffer_*}
   hold        {hold* */hold*}
-  repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* */fanout* */wire* */load_slew*
-               */split* */rebuffer* */max_cap* */place*}
+  repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* eco_* */fanout* */wire* */load_slew*
+               */split* */rebuffer* */max_cap* */place* */eco_*}
   ports       {input* output*}
   ties        {tie_shared_*}
   antenna     {ANTENNA_* */ANTENNA_*}
