@@ -12,8 +12,8 @@ in the design plan (section Port budgets).
 
 The outline and the pins below were read from the pin placement database of the current floorplan,
 and the supply pins from its power grid database. Figures that only the final layout run can give
-are those of run P15 (commit b01cc1e), the closing run, which has not passed sign-off: setup at
-the slow corner misses by 0.338 ns on one endpoint and slew on four pins (see the README).
+are those of run P17 (built from commit bfc2175, the flow of release 1.0), the closing run,
+which passed sign-off (SIGNOFF PASS; see the README).
 
 
 Outline
@@ -213,8 +213,8 @@ top of it, and its size is set by the chip's supply budget, not by the block.
 =======  =====  ==================  ==================
 Rail     Limit  Static drop         Share of the limit
 =======  =====  ==================  ==================
-``VDD``  3%     0.16% (1.91 mV)     5%
-``VSS``  3%     0.30% (3.65 mV)     10%
+``VDD``  3%     0.16% (1.92 mV)     5%
+``VSS``  3%     0.31% (3.67 mV)     10%
 =======  =====  ==================  ==================
 
 The current that your grid must deliver follows from the power of the same workload run.
@@ -222,7 +222,7 @@ The current that your grid must deliver follows from the power of the same workl
 =================================================  ==================
 Figure                                             Value
 =================================================  ==================
-power over the workload run (typical corner)       40.10 mW
+power over the workload run (typical corner)       40.09 mW
 =================================================  ==================
 
 
@@ -255,8 +255,8 @@ blocks, which means that your clock reaches the block's pins earlier by the inse
 =========  ==================  ==================
 Clock      Slow corner         Fast corner
 =========  ==================  ==================
-``clk``    3.674 ns            1.472 ns
-``aclk``   3.942 ns            1.635 ns
+``clk``    3.676 ns            1.473 ns
+``aclk``   3.942 ns            1.636 ns
 =========  ==================  ==================
 
 Ports
@@ -274,10 +274,10 @@ Slack of the final database
 =======  ======  ==================  ==================
 Mode     Corner  Worst setup slack   Worst hold slack
 =======  ======  ==================  ==================
-func     slow    -0.338 ns           +0.145 ns
+func     slow    +0.206 ns           +0.147 ns
 func     fast    +1.961 ns           +0.021 ns
-shift    slow    +12.216 ns          +0.145 ns
-shift    fast    +17.050 ns          +0.021 ns
+shift    slow    +12.186 ns          +0.147 ns
+shift    fast    +17.041 ns          +0.021 ns
 =======  ======  ==================  ==================
 
 
@@ -435,7 +435,7 @@ Views
        obstructions on Metal1 to Metal5, the TopMetal1 supply pins, nothing on TopMetal2
    * - netlist
      - ``kenmare_kf.v``
-     - 7.2 MB
+     - 7.3 MB
      - the final netlist without fill and well taps (the antenna diodes stay in, since the SPEF
        names their pins)
    * - Liberty
@@ -452,7 +452,7 @@ Views
      - the block's constraints for each mode and corner, with every port budget resolved to a number
 
 
-The sizes are those of run P15's views (commit b01cc1e, a run that has not passed sign-off), on
+The sizes are those of run P17's views (built from commit bfc2175, the flow of release 1.0), on
 which ``make check-views`` passed: every model within 20 ps of flat timing in 66 comparisons.
 
 ======  ================  ================  ===================

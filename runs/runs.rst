@@ -201,3 +201,28 @@ folder under the run's name.
      - 0 after each ECO round's route; sign-off DRC, LVS, antenna and routing checks clean
      - 788,587 at sign-off
      - 46,437 at sign-off (no fill)
+   * - P16 (``p16_extracted_eco.rst``)
+     - stages to the detailed route from run P15 (run P14's, 6daf527); ECO to sign-off at 54a28d6
+     - sign-off run (``make signoff SIGNOFF_FLAGS=--record``), three ECO rounds, the last on the
+       extraction
+     - -1.478 routed; -0.681 and -0.339 after the resizer rounds; +0.212 on the extraction after
+       the third round's repair; +0.164 at sign-off (slow corner, ``func``)
+     - 0 at sign-off
+     - +0.021 (fast) at sign-off
+     - 0
+     - 0 after each ECO round's route; sign-off DRC, LVS, antenna and routing checks clean
+     - 788,634 at sign-off
+     - 46,440 at sign-off (no fill)
+   * - P17 (``p16_extracted_eco.rst``), the closing run
+     - bfc2175 from an empty build folder (fast-forwarded to 9620ee1 before the sign-off step)
+     - sign-off run (``make signoff SIGNOFF_FLAGS=--record``), three ECO rounds, the last on the
+       extraction; SIGNOFF PASS
+     - +0.118 placed; -1.287 at global route; -1.478 routed; -0.590 and -0.004 after the resizer
+       rounds; +0.206 at sign-off (slow corner, ``func``)
+     - 0 at sign-off
+     - +0.021 (fast) at sign-off
+     - 0
+     - router violations 26,905, 9,704, 8,856, 500 and 145 after iterations 0 to 4, 0 from
+       iteration 37; 0 after each ECO round; sign-off DRC, LVS, antenna and routing checks clean
+     - 718,319 placed; 788,778 at sign-off
+     - 42,487 placed; 46,442 at sign-off (no fill)

@@ -3,16 +3,16 @@ kenmare_kf,bench_power_from_ns,106915
 kenmare_kf,bench_power_to_ns,196605
 kenmare_kf,bench_round_cycles,1344
 kenmare_kf,bench_update_cycles,168
-kenmare_kf,cell_area_um2,788587
+kenmare_kf,cell_area_um2,788778
 kenmare_kf,core_area_um2,2.17151e+06
 kenmare_kf,die_area_um2,2.30287e+06
 kenmare_kf,excepted_endpoints,10
 kenmare_kf,exceptions,7
-kenmare_kf,hold_slack_ns,0.021049
+kenmare_kf,hold_slack_ns,0.021434
 kenmare_kf,max_delays_ns,8.333
 kenmare_kf,period_ns,8.333
-kenmare_kf,power_mw,40.1018
-kenmare_kf,setup_slack_ns,-0.338459
+kenmare_kf,power_mw,40.0948
+kenmare_kf,setup_slack_ns,0.206113
 kenmare_kf,synth_cells,35847
 kenmare_kf,timed_endpoints,30874
-kenmare_kf,wire_length_um,4.04839e+06
+kenmare_kf,wire_length_um,4.04643e+06

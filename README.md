@@ -11,29 +11,41 @@ SRAMs.
 
 ![layout](runs/layout.png)
 
-*Run P15 routed and finished (drawn by the finish stage): cells and fill of the logic region west
+*Run P17 routed and finished (drawn by the finish stage): cells and fill of the logic region west
 of the SRAM column and of the four channels, and the supply straps (signal wires not drawn).*
 
-The block is **not signed off**: two limits stay open in the closing run, setup by 0.338 ns on one
-endpoint and slew on four pins, each listed in `signoff/pending`.
-Run P15 (`make signoff SIGNOFF_FLAGS=--record` on a clone, finished at commit b01cc1e; `runs/p14_calibrated_estimates.rst`)
-misses setup at the slow corner in `func` by 0.338 ns on 1 of 11,580 endpoints (a register file
-read into a lane) and the slew limit on 4 pins of the register file's read multiplexers (2.879 ns
-against 2.507 ns); the floorplan check of the project fails on two placement buffers 1.76 um
-outside their channel. Its full sign-off run read SIGNOFF FAIL only because `signoff/pending` still
-held a clock slew row under which nothing failed; with the row taken out, `signoff run --only
-clocks,electrical,slack` on the same database reads clocks PASS and slack and electrical open. Routing, DRC, LVS, antenna, hold at every corner in both modes, clock slew (148.85 ps), port
-skew, capacitance, IR drop, power, bench, coverage, equivalence, gate-level simulation and mutants
-pass, and `runs/signoff.csv` holds the run's figures.
+The block is **signed off**. Run P17, the closing run (`make signoff SIGNOFF_FLAGS=--record` on
+a clone from an empty build folder; `runs/p16_extracted_eco.rst`), reads **SIGNOFF PASS**: 29
+checks pass, and lock, frozen, rebuilt, levels and record have nothing to judge there (the clone
+has no locked copy beside it to compare with; `make test` compares the lock in CI). Setup at every
+corner in both modes (+0.206 ns at the slow corner), hold (+0.021 ns at the fast corner), DRC, LVS,
+antenna, routing, slew, capacitance and fanout, clock slew (118.61 ps), port skew, IR drop, power,
+bench, coverage, equivalence, gate-level simulation and mutants pass, and `runs/signoff.csv`
+holds the run's figures. `signoff run signoff/kenmare_kf.toml --release` on the same database
+reads **SIGNOFF PASS**, 30 checks passed and nothing open (`runs/release.rst`).
+
+The project's own checks pass on run P17's final database: SRAM input registers, floorplan and
+outline (784 bus cells, none outside their channels), four-state reset, scan shift through all 8
+chains, SRAM clock lead and clock balance, the register file report, the view check and the cell
+classes. The cell classes check failed within the run's make, since the buffers of the ECO's last
+round (named `eco_*`) matched no class; commit 20e3ac1 counts them as repair, and the check
+passes when run again at that commit on the same database.
+
+**Release 1.0** is commit 20e3ac1: the RTL, constraints, flow, own checks and sign-off
+configuration from which run P17 was built and judged (its flow is that of commit bfc2175, at
+which the run started). The commits after it add only the run's records, this README and the
+integration notes.
 
 What moved the block from run P12's -3.311 ns is the estimate: the kit's wire model gives Metal5
 half the capacitance that this flow's extraction reads on it (0.086 against 0.211 fF/um), and the
 placement estimate read the block's wire 1.275 times low, so every repair before the route saw
 loads that the routed register file does not have. Every estimate is now calibrated to a fit of
-run P12's extraction, global route repairs setup to 0 ns, and the ECO sizes its repairs with
-margin and keeps the buffers it finds. Routed setup before the ECO went from -2.551 ns (1,136
-endpoints) to -1.478 ns (11 endpoints); the clock tree's far pins get sink buffers, which took
-the clock slew misses from 9 pins (237.71 ps, run P12) to none (148.85 ps, run P15).
+run P12's extraction, global route repairs setup to 0 ns, and the ECO runs in three rounds: two
+with the resizer, whose repairs are judged on estimates for the nets that they change, and a last
+one that resizes and buffers on the extraction itself, where each size is judged on the routed
+parasitics (`runs/p16_extracted_eco.rst`). Routed setup before the ECO went from -2.551 ns
+(1,136 endpoints, run P12) to -1.478 ns (11 endpoints); the resizer rounds take it to -0.004 ns
+on 1 endpoint in run P17 (-0.339 ns in runs P15 and P16), and the last round clears the rest.
 
 **RTL freeze.** The RTL is frozen at commit 5a072c2, the last change to `rtl/`. From then on an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -50,48 +62,54 @@ its trials are in `runs/p9_floorplan.rst`.
 
 ## Targets and results
 
-Figures name their run (records in `runs/`) and the commit it was made from. Run P15 is
-`make signoff SIGNOFF_FLAGS=--record` on a clone of the repository, with the stages up to the
-detailed route taken from run P14 (commit 6daf527; their content stamps matched), the two ECO
-rounds run at commit c65f07e and the finish stage, the views, the sign-off run and the own checks
-at commit b01cc1e (`signoff/pending` was updated during the sign-off run, at 0f39f19). Run P14
-(`make signoff` on its own clone, commits 6daf527 to 5b89818) is the run before it.
+Figures name their run (records in `runs/`) and the commit it was made from. Run P17, the closing
+run, is `make signoff SIGNOFF_FLAGS=--record` on a clone of the repository at commit bfc2175 with
+an empty build folder, from the RTL through the layout stages, the views, the sign-off run and
+the project's own checks under one make. Before its sign-off step its checkout was
+fast-forwarded to commit 9620ee1, whose two commits change only `signoff/pending` (the setup and
+slew rows go) and the release fault's expected line in `signoff/kenmare_kf.toml`; no input of a
+build stage changed.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um, 53.1% at the floorplan | P9 to P15 |
-| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 in its first pass (37.79% of the derated capacity, 4.99 m of wire), every clock net keeping its non-default rule | P14, 6daf527 |
-| detailed route to zero violations | 0 after the router's iteration 37 (26,905, 9,704, 8,856, 500, 145 after iterations 0 to 4), 0 after antenna repair and 0 after each ECO round's route; sign-off: routing, DRC and LVS clean, 4.05 m of wire, 408,350 vias | P14, P15 |
-| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | **fails** by 0.338 ns at the slow corner in `func` (1 of 11,580 endpoints, `read_select[53]` through read port 1 into `u_lane[0].operand_b[20]`); +1.579 ns typical, +1.961 ns fast; `shift` +12.216 / +15.287 / +17.050 ns. Routed before the ECO: -1.478 ns (11 endpoints, P14) | P15 |
-| hold at every corner | +0.145 ns slow, +0.073 ns typical, +0.021 ns fast, in `func` and `shift` | P15 |
+| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um, 53.1% at the floorplan | P17 |
+| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 in its first pass (37.79% of the derated capacity, 4.99 m of wire), every clock net keeping its non-default rule | P17 |
+| detailed route to zero violations | 0 after the router's iteration 37 (26,905, 9,704, 8,856, 500, 145 after iterations 0 to 4), 0 after antenna repair and 0 after each ECO round's route; sign-off: routing, DRC and LVS clean, 4.05 m of wire, 408,408 vias | P17 |
+| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | +0.206 ns at the slow corner in `func` (`lane_result_destination[7]` through write port 1 into `u_register_file/entry[277]`), +1.579 ns typical, +1.961 ns fast; `shift` +12.186 / +15.270 / +17.041 ns. Routed before the ECO: -1.478 ns (11 endpoints); after the two resizer rounds -0.590 ns (8 endpoints) and -0.004 ns (1 endpoint) | P17 |
+| hold at every corner | +0.147 ns slow, +0.074 ns typical, +0.021 ns fast, in `func` and `shift` | P17 |
 | `aclk` 60 MHz, related to `clk` | timed as related clocks, 0.5 ns pin skew as inter-clock uncertainty | constraints |
-| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | on the final database with sign-off parasitics: lead 1.883 ns and 0.765 ns, `aclk` minus `clk` +0.268 ns (slow) and +0.163 ns (fast) | P15, `make signoff-checks` |
-| clock trees within the fanout limit of 8, clock slew at most 150 ps, port skew at most 0.5 ns | `sg13g2_buf_8` root and inner levels, `sg13g2_buf_4` leaves and sink buffers; port skew 0.254 ns on `clk` (451 port registers) and 0.012 ns on `aclk` at the slow corner; clock slew at most 148.85 ps at the typical corner (`u_register_file/entry[272]`) | P15 |
-| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains (770 or 771) and 1 `aclk` chain (99), shifted through every chain of the stitched and of the final database | `make test`, P15 |
-| static IR drop 3% per rail | sign-off 0.16% (VDD) and 0.30% (VSS) at the workload power | P15 |
-| about 32,000 placed cells (ceiling 64,000) | 35,852 synthesized (27,606 logic, 5,491 flops); 42,487 placed (718,319 um2, P14); 46,437 at sign-off without fill (788,587 um2, 37.7% over synthesis: scan 79,665 um2, repair 71,965, tree 43,720, hold 17,115, ties 14,559, ports 5,118, antenna diodes 1,589) | P14, P15, `make cell-classes` |
+| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | on the final database with sign-off parasitics: lead 1.867 ns and 0.760 ns, `aclk` minus `clk` +0.266 ns (slow) and +0.163 ns (fast) | P17, `make signoff-checks` |
+| clock trees within the fanout limit of 8, clock slew at most 150 ps, port skew at most 0.5 ns | `sg13g2_buf_8` root and inner levels, `sg13g2_buf_4` leaves and sink buffers; port skew 0.255 ns on `clk` (451 port registers) and 0.012 ns on `aclk` at the slow corner; clock slew at most 118.61 ps at the typical corner (`u_register_file/entry[98]`) | P17 |
+| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops in 7 `clk` chains (770 or 771) and 1 `aclk` chain (99), shifted through every chain of the stitched and of the final database | `make test`, P17 |
+| static IR drop 3% per rail | sign-off 0.16% (VDD, 1.92 mV) and 0.31% (VSS, 3.67 mV) at the workload power | P17 |
+| about 32,000 placed cells (ceiling 64,000) | 35,852 synthesized (27,606 logic, 5,491 flops); 42,487 placed (718,319 um2); 46,442 at sign-off without fill (788,778 um2, 37.8% over synthesis: scan 79,665 um2, repair 72,161, tree 43,742, hold 17,132, ties 14,559, ports 5,118, antenna diodes 1,557) | P17, `make cell-classes` |
 | clock gating throughout | 63 clock gates (32 on the register file entries) | synthesis |
 | update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles (`FIGURE update_cycles`, `round_cycles`) | bench |
 | bit-exact against the model | 9 bench runs pass; mutants 29 of 30 and 19 of 20 caught, the two survivors proved equivalent at the ports (`tests/formal`); 99.9% lines, 99.2% branches | `signoff run --only`, `make test` |
-| DRC, LVS, antenna, slew and capacitance on the routed block | DRC and LVS clean, 0 antenna nets, capacitance within its limit; **slew fails** on 4 pins at the slow corner, up to 2.879 ns against 2.507 ns (`u_register_file/_09047_/A_N`, read multiplexer nets) | P15 |
-| power at the workload | 40.10 mW at the typical corner | P15 |
-| register file report | `runs/register_file.rst` (generated by `make register-file-report`) on run P15's final database: 21.6% of standard-cell area, worst port -0.339 ns (read port 1), all others +0.048 to +0.551 ns | P15 |
-| record | `runs/signoff.csv` written by run P15 (`--record`, 17 figures) | P15 |
+| DRC, LVS, antenna, slew and capacitance on the routed block | DRC and LVS clean, 0 antenna nets; no slew, capacitance or fanout miss at any corner in either mode (worst capacitance 266.8 fF of 300 on `u_register_file/fanout9595/X`, worst slew 0.392 ns of 0.595 ns on an SRAM address pin, slow corner) | P17 |
+| power at the workload | 40.09 mW at the typical corner | P17 |
+| register file report | `runs/register_file.rst` (generated by `make register-file-report`) on run P17's final database: 21.6% of standard-cell area (169,935 of 787,221 um2), worst port +0.206 ns (write port 1); read ports 0 to 4 +0.210, +0.445, +0.256, +0.225, +0.272 ns; write ports 0 to 2 +0.639, +0.206, +0.210 ns | P17 |
+| hand-off views | GDS 69.0 MB, LEF 83 kB, netlist 7.3 MB; Liberty 292 kB and SPEF 62 MB at each of the slow, typical and fast corners; SDC 21 kB for each mode and corner; `make check-views`: every model within 20 ps of flat timing in 66 comparisons | P17, `make views`, `make check-views` |
+| record | `runs/signoff.csv` written by run P17 (`--record`, 17 figures) | P17 |
 
-Open items (each miss of the sign-off run is also a row of `signoff/pending`):
+Open items and weaknesses:
 
-- Setup at the slow corner in `func` (-0.338 ns, 1 endpoint) and the slew limit (4 pins, up to
-  2.879 ns): the register file's read-select and read-multiplexer nets come out longer once routed
-  than any estimate of them, so each ECO round gains on its estimates what its route takes back
-  (run P14: +0.053 ns estimated, -1.406 ns routed after the first round). A third ECO round on
-  run P15 crashed in the resizer (signal 11 in `repair_timing`) and was taken out.
-- Clock slew passes with 1.15 ps to spare (148.85 ps on `u_register_file/entry[272]`, an entry
-  clock leaf with about 1.2 mm of wire, 146 um from its driver and so under the sink buffers'
-  reach); run P14 read 151.62 ps on the same pin.
-- The floorplan check fails on two repair buffers of the placement stage (`wire9165`,
-  `wire9166`, runs P14 and P15) 1.76 um west of the SRAM column; the clamp of commit 6daf527 acts only on
-  the repairs at global route and in the ECO.
-- The release run (`signoff run --release`) and release 1.0 wait for a run that passes.
+- Throughput does not scale with the lane count beyond two lanes: rounds of 1,776, 1,344 and 1,328
+  cycles for one, two and three lanes (`python3 model/schedule.py`). The update is bound by its
+  dependency chain, and interleaving two cavities would need more than the 32 register file
+  entries that the specification fixes. This is the row `lane_scaling` of `signoff/pending`.
+- The closing run's checkout was fast-forwarded during the run, from commit bfc2175 to 9620ee1
+  before its sign-off step (two commits that change only `signoff/pending` and a fault's expected
+  line in `signoff/kenmare_kf.toml`), and to 20e3ac1 for the cell classes check after it; no input
+  of a build stage changed. Its `make signoff` exited with an error on the cell classes check
+  alone.
+- Margins at sign-off: setup +0.206 ns at the slow corner, hold +0.021 ns at the fast corner, clock
+  slew 31 ps under its bar. The resizer's estimates of the register file's read nets stay low
+  against their routes; the ECO's last round repairs on the extraction, and it is what closes
+  setup (-0.004 ns after the resizer rounds).
+- The clock slew guard of the ECO's last round works at the slow corner, with a bar derived from
+  run P15's ratio of slow to typical slew on one pin (sign-off judges clock slew at the typical
+  corner only).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
