@@ -66,8 +66,8 @@ if {$::env(ECO) eq "auto" && !$failing} {
 # A global route with -allow_congestion marks the guides of the nets that it could not fit as
 # congested, and the detailed router then stops on them (DRT-0352). The antenna round of run P14's
 # first ECO round stopped so on 247 guides of 8 nets. Where ROUTE_ALLOW_OVERFLOW is 1, such guides
-# are handed to the detailed router as plain guides, and what it cannot route stays as violations,
-# which the stage logs and sign-off counts.
+# are handed to the detailed router as plain guides. Overflow handed on so is a miss only where the
+# detailed router then leaves violations, and the stage fails on those.
 proc uncongest_guides {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -84,6 +84,7 @@ proc uncongest_guides {} {
   }
   return $count
 }
+set handed_overflow {}
 rename detailed_route_checked detailed_route_once
 proc detailed_route_checked {report} {
   set block [ord::get_db_block]
@@ -92,10 +93,14 @@ proc detailed_route_checked {report} {
     if {$::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
       fail "$congested global route guides are congested"
     }
-    layout_log "MISS: $congested congested global route guides handed to the detailed router as plain guides"
+    layout_log "$congested congested global route guides handed to the detailed router as plain guides"
+    lappend ::handed_overflow "$congested congested guides"
   }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route_once $report} result]} {
+      if {$result > 0 && [llength $::handed_overflow] > 0} {
+        fail "$result routing violations remain after the detailed router took [join $::handed_overflow { and }] (see $report)"
+      }
       return $result
     }
     if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $result -> pin]} {
@@ -309,11 +314,40 @@ foreach name [dict keys $touched] {
 }
 layout_log "$changed cells added, moved or resized, [dict size $touched] nets touched, $destroyed wires destroyed"
 
+# Time the repair before the global route below, with the touched nets on placement estimates and
+# every other net on the extraction. The route leaves no wire parasitics on the nets that it does
+# not route, extracted or not, so timing after it sees pin loads alone: run P17's second round
+# read hold -0.255 / -0.435 ns on 507 endpoints there, where its extraction then read +0.164 /
+# +0.035 ns. The resizer also estimates nets that it tried and left as they were (request_address[2]
+# and [5] in that round), so the extraction is read again and only the touched nets are estimated.
+# The extraction still names the old connections of the touched nets, hence the warnings held back.
+suppress_message STA 1651
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef_prefix.$scene.spef
+}
+unsuppress_message STA 1651
+foreach name [dict keys $touched] {
+  set net [sta::find_net $name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "touched net $name is not in the timing graph"
+  }
+  est::estimate_parasitic_net $net
+}
+timing_summary "after the repair, touched nets estimated"
+
+# Route the touched nets globally. A global route on the routed block routes only the nets without
+# wires, that is the touched ones.
 file delete [report_file $to.congestion.rpt]
-# A global route on the routed block routes only the nets without wires, that is the touched ones
-global_route -allow_congestion -congestion_report_file [report_file $to.congestion.rpt]
-check_congestion_report [report_file $to.congestion.rpt]
-timing_summary "after the repair, estimated"
+utl::teeStringBegin
+set status [catch {global_route -allow_congestion -congestion_report_file [report_file $to.congestion.rpt]} message]
+set text [utl::teeStringEnd]
+if {$status} {
+  fail "global route of the touched nets stopped: $message"
+}
+set overflowing [check_touched_route $text [report_file $to.congestion.rpt] $touched]
+if {[llength $overflowing] > 0} {
+  lappend handed_overflow "the overflow of [llength $overflowing] nets"
+}
 
 # Fill again and route the touched nets
 filler_placement $::env(FILL_CELLS)

@@ -118,7 +118,7 @@ ECO_SETUP_MARGIN ?= 0.2
 ECO_DESIGN_MARGIN ?= 30
 ECO_HOLD_MARGIN ?= 0.05
 # Overflow of the ECO's global route of the nets that it touched: 1 lets the detailed router take
-# it, whose remaining violations sign-off counts; 0 fails the stage. On a routed block the routed
+# it, and the stage fails on violations left after it; 0 fails the stage. On a routed block the routed
 # wires fill whole tiles, and run P14's first round found one net whose route crossed two tiles
 # of no capacity left (overflow 1 each), next to its own pin.
 ECO_ALLOW_OVERFLOW ?= 1

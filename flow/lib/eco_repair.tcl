@@ -346,3 +346,64 @@ proc repair_on_extraction {margin hold_margin prefix} {
   incr resized [resize_clock_drivers_on_extraction $hold_margin]
   layout_log "repair on the extraction: $buffered buffers, $resized cells resized"
 }
+# Judge a global route of the touched nets from its output and congestion report, and return the
+# nets of the tiles that it left over capacity. The router writes its report from the global route
+# markers that the database holds, and replaces them only when it overflows itself, so a route
+# without overflow writes out the markers of an earlier route again: run P17's second and third
+# ECO rounds reported the first round's two tiles that way. The report is therefore read only
+# when the route warned of congestion (GRT-0115), and is removed otherwise. Overflow fails the
+# stage unless ROUTE_ALLOW_OVERFLOW is 1, when the detailed router takes it.
+proc check_touched_route {text report touched} {
+  if {![regexp {GRT-0115} $text]} {
+    if {[file exists $report]} {
+      file delete $report
+      layout_log "global route of the touched nets: no overflow (the report held an earlier route's markers and was removed)"
+    } else {
+      layout_log "global route of the touched nets: no overflow"
+    }
+    return {}
+  }
+  if {![file exists $report]} {
+    fail "global route warned of congestion (GRT-0115) but wrote no $report"
+  }
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set tiles 0
+  set overflow 0
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^violation type: (Horizontal|Vertical) congestion$} $line]} {
+      incr tiles
+    } elseif {[regexp {^\s+srcs:((?: net:\S+)+)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        lappend nets [string range $source 4 end]
+      }
+    } elseif {[regexp {^\s+comment: capacity:-?[0-9]+ usage:[0-9]+ overflow:([0-9]+)$} $line -> amount]} {
+      incr overflow $amount
+    } elseif {![regexp {^\s+bbox = } $line] && [string trim $line] ne ""} {
+      fail "unparsed line in $report: $line"
+    }
+  }
+  if {$tiles == 0 || $overflow == 0 || [llength $nets] == 0} {
+    fail "global route warned of congestion (GRT-0115) but $report lists no overflowing tile and net"
+  }
+  set nets [lsort -unique $nets]
+  set untouched [lmap net $nets {
+    expr {[dict exists $touched $net] || [dict exists $touched [string map {\\ {}} $net]] ? [continue] : $net}
+  }]
+  set names [join [lrange $nets 0 9] " "]
+  if {[llength $nets] > 10} {
+    append names " and [expr {[llength $nets] - 10}] more"
+  }
+  set summary "$tiles tiles over capacity, overflow $overflow, on [llength $nets] nets ($names)"
+  if {[llength $untouched] > 0} {
+    append summary ", [llength $untouched] of them not touched by the repair"
+  }
+  if {$::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
+    fail "global route of the touched nets overflows: $summary (see $report)"
+  }
+  layout_log "global route of the touched nets overflows: $summary, left to the detailed router (see $report)"
+  return $nets
+}
+
