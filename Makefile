@@ -46,12 +46,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # Layout stages
 include flow/layout.mk
+include flow/eco.mk
 
 FLOORPLAN_ODB := $(LAYOUT_DIR)/1_1_floorplan.odb
 PLACE_ODB := $(LAYOUT_DIR)/2_2_stitched.odb
 FINAL_ODB := $(LAYOUT_DIR)/5_final.odb
 FINAL_NETLIST := $(LAYOUT_DIR)/5_final.v
-CHECK_ENV = $(LAYOUT_ENV) LAYOUT_DIR=build/checks/floorplan FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+CHECK_DIR ?= build/checks
+CHECK_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(CHECK_DIR)/floorplan FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER)
 
 # Project checks
@@ -77,10 +79,11 @@ check-reset:
 
 REGISTER_FILE_ODB ?= $(LAYOUT_DIR)/2_place.odb
 REGISTER_FILE_SPEF ?=
+REGISTER_FILE_REPORT ?= $(CHECK_DIR)/register_file/register_file.rst
 register-file-report: $(REGISTER_FILE_ODB)
 	@echo "== register file report"
 	env ODB=$(REGISTER_FILE_ODB) LIBS_SLOW="$(LIBS_SLOW)" FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SYNTH_NETLIST=$(SYNTH_NETLIST) SPEF=$(REGISTER_FILE_SPEF) REPORT=build/checks/register_file/register_file.rst \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) SPEF=$(REGISTER_FILE_SPEF) REPORT=$(REGISTER_FILE_REPORT) \
 	  openroad -no_init -no_splash -exit -threads 2 scripts/register_file_report.tcl
 
 SRAM_CLOCK_ODB ?= $(LAYOUT_DIR)/3_cts.odb
@@ -100,10 +103,10 @@ check-views:
 	@echo "== hand-off timing models against flat timing"
 	env LIBS_SLOW="$(LIBS_SLOW)" LIBS_TYP="$(LIBS_TYP)" LIBS_FAST="$(LIBS_FAST)" python3 scripts/check_views.py \
 	  --views $(VIEW_DIR) --design $(DESIGN_NAME) --func-sdc $(FUNC_SDC) --corners "$(VIEW_CORNERS)" \
-	  --tolerance-ps $(VIEW_CHECK_TOLERANCE_PS) --work build/checks/views
+	  --tolerance-ps $(VIEW_CHECK_TOLERANCE_PS) --work $(CHECK_DIR)/views
 
 # Tests
-test: test-model test-schedule test-unit test-formal check-reset test-function test-flow
+test: test-model test-schedule test-unit test-formal check-reset test-function test-eco test-flow
 
 test-model:
 	@echo "== model tests"
@@ -159,7 +162,8 @@ SIGNOFF_FLAGS ?=
 # The views are written while the sign-off run and the own checks go on, since none reads the other.
 # The background make takes the final database as made (-o), so that only one make checks the
 # stage stamps.
-signoff: $(SYNTH_NETLIST) $(FINAL_ODB)
+# Release 1.1's ECO is laid out before either sign-off run starts, and signed off after release 1.0.
+signoff: $(SYNTH_NETLIST) $(FINAL_ODB) $(ECO_FINAL_ODB)
 	@status=0; \
 	mkdir -p $(LAYOUT_LOGS); \
 	echo "== hand-off views (log in $(LAYOUT_LOGS)/views.log)"; \
@@ -170,10 +174,13 @@ signoff: $(SYNTH_NETLIST) $(FINAL_ODB)
 	wait $$views || { echo "views: failed (see $(LAYOUT_LOGS)/views.log)"; status=1; }; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory cell-classes || status=1; \
+	$(MAKE) --no-print-directory -o $(FINAL_ODB) eco-signoff || status=1; \
 	exit $$status
 
 # The project's own checks on the final database. Run after the sign-off run, whose parasitics the
-# SRAM clock check and the register file report read.
+# SRAM clock check and the register file report read. An ECO keeps the clock tree of the release
+# that it starts from.
+CLOCK_TREE_ODB ?= $(LAYOUT_DIR)/3_cts.odb
 signoff-checks: $(SYNTH_NETLIST) $(FINAL_ODB)
 	@status=0; \
 	echo "== SRAM input registers in the final netlist"; \
@@ -183,7 +190,7 @@ signoff-checks: $(SYNTH_NETLIST) $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	echo "== scan shift through every chain of the final database"; \
 	python3 scripts/scan_shift.py $(FINAL_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(LAYOUT_DIR)/3_cts.odb || status=1; \
+	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(CLOCK_TREE_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(FINAL_ODB) \
 	  SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
 	$(MAKE) --no-print-directory register-file-report REGISTER_FILE_ODB=$(FINAL_ODB) \

@@ -6,7 +6,12 @@ source [file join [file dirname [info script]] lib clocks.tcl]
 source [file join [file dirname [info script]] lib picture.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_4_eco
+# A functional ECO finishes its own last round in a layout folder of its own
+if {[info exists ::env(FINISH_FROM)]} {
+  load_stage $::env(FINISH_FROM)
+} else {
+  load_stage 4_4_eco
+}
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)
 
