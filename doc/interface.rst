@@ -179,8 +179,9 @@ Drive output
 Every performed update presents one drive correction. ``rf_drive_valid`` is high for exactly one
 cycle, with ``rf_drive_cavity``, ``rf_drive_i`` and ``rf_drive_q``, and these three hold their
 values until the next drive correction. Each value is the update's drive sum converted to int18,
-rounded to nearest even and saturated to -131072..131071, with NaN giving 0. A held cavity gets no
-drive correction. The values are 0 after a ``clk`` reset.
+rounded to nearest even and saturated to -131072..131071, with NaN giving 0. A saturated value sets
+the cavity's drive saturation bit in ``STATUS``. A held cavity gets no drive correction. The values
+are 0 after a ``clk`` reset.
 
 
 Resonance controller port
@@ -211,7 +212,8 @@ Address     Name                 Access    Reset         Fields
 0x0000      ``ID``               RO        0x4B4B0001    31:0 identifier
 0x0004      ``CONTROL``          RW        0             0 ``run``
 0x0008      ``STATUS``           RO, W1C   0             0 ``running`` (RO), 15:8 innovation fault of
-                                                         cavity 0..7 (sticky, W1C)
+                                                         cavity 0..7 (sticky, W1C), 23:16 drive
+                                                         saturation of cavity 0..7 (sticky, W1C)
 0x000C      ``HOLD``             RW        0x000000FF    7:0 hold bit of cavity 0..7
 0x0010      ``ROUND_PERIOD``     RW        0             15:0 cycles between round starts
 0x0014      ``SAMPLE_T``         RW        0             31:0 update interval ``T``, binary32, s
@@ -227,16 +229,27 @@ Address     Name                 Access    Reset         Fields
 
 Bits not listed read 0 and ignore writes. ``STATUS.running`` is 1 from the start of the first round
 until the estimator stops. A fault bit is set when either reciprocal of a performed update of that
-cavity faults (see the design plan, section Innovation fault). The ``HISTORY_STATUS`` write pointer is
-the entry index of the next record's first entry (always even), and the record count is the number of
-records written since the last ``clk`` reset, saturating at 128.
+cavity faults (see the design plan, section Innovation fault).
+
+A drive saturation bit is set when a performed update of that cavity presents a drive correction
+whose I or Q value was saturated (see Drive output). The value was saturated when the drive sum was
+infinite or its rounded value lay outside -131072..131071. A NaN drive sum gives 0 and does not set
+the bit. Because of the rounding to nearest even, a sum of -131072.5 gives -131072 and is not
+saturated, while a sum of 131071.5 rounds to 131072 and is. The bits keep their value until you
+clear them or a ``clk`` reset clears them, and an ``aclk`` reset alone leaves them. They exist from
+release 1.1 of the block. Release 1.0 reads them as 0.
+
+The ``HISTORY_STATUS`` write pointer is the entry index of the next record's first entry (always
+even), and the record count is the number of records written since the last ``clk`` reset,
+saturating at 128.
 
 Access rules
 ------------
 
 - A register write writes byte lane ``n`` only if ``WSTRB[n]`` is set. ``WSTRB = 0`` gives OKAY and
   no effect.
-- ``STATUS`` clears the fault bits written with 1, and only when ``WSTRB[1]`` is set.
+- ``STATUS`` clears the fault bits written with 1, and only when ``WSTRB[1]`` is set. It clears the
+  drive saturation bits written with 1 only when ``WSTRB[2]`` is set.
   ``HISTORY_CONTROL`` acts only when ``WSTRB[0]`` is set, and reads return 0 with OKAY.
   ``RC_DISCARDS`` is cleared by a write with any strobe set, whatever the data.
 - A write to ``ID``, ``HISTORY_STATUS``, ``UPDATE_COUNT`` or ``ROUND_COUNT`` gets SLVERR and has no
@@ -249,6 +262,12 @@ Let ``t`` be the ``clk`` cycle in which the ``clk`` side receives a request. A r
 effect at the end of ``t+1``, and a register read samples its source in ``t+1``. The freeze, dump and
 re-arm requests and the discard clear reach their units in ``t+2``. A register access takes about 4 to 5
 ``aclk`` cycles from the address and data handshake to the response.
+
+A drive saturation bit is set at the end of the cycle ``d`` in which ``rf_drive_valid`` is high with
+the saturated correction. A read of ``STATUS`` therefore returns the bit when ``t`` is ``d`` or later,
+that is, when it samples in ``d+1`` or later. A read with ``t`` at ``d-1`` or earlier returns the bit as
+it stood before that correction. A clear of the bit that takes effect at the end of ``d``, the same
+edge that sets it, leaves it set. Only a clear with ``t`` at ``d`` or later removes that saturation.
 
 ``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` take effect at once, because the lanes read them
 straight from the registers. A write while an update runs can therefore give that update the old
@@ -537,6 +556,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - ``ROUND_PERIOD`` written while running
      - The value at the end of the current round sets the start of the next one.
    * - innovation fault and a W1C of the same ``STATUS`` bit in one cycle
+     - The bit stays set.
+   * - drive saturation (``rf_drive_valid`` high) and a W1C of the same ``STATUS`` bit taking effect
+       in that cycle
      - The bit stays set.
    * - discard in the cycle before an ``RC_DISCARDS`` clear reaches the counter
      - The counter becomes 1 (the count follows the discard by one cycle).
