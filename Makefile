@@ -18,7 +18,7 @@ export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK
 
 .PHONY: FORCE synth test signoff signoff-checks model views \
   test-model test-schedule test-unit test-formal test-function test-flow test-early check-floorplan check-sram-inputs \
-  check-scan-shift check-reset register-file-report check-sram-clock check-views cell-classes
+  check-scan-shift check-reset register-file-report check-sram-clock check-views cell-classes layout-picture
 
 # Content stamps
 # A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
@@ -105,6 +105,17 @@ check-views:
 	  --views $(VIEW_DIR) --design $(DESIGN_NAME) --func-sdc $(FUNC_SDC) --corners "$(VIEW_CORNERS)" \
 	  --tolerance-ps $(VIEW_CHECK_TOLERANCE_PS) --work $(CHECK_DIR)/views
 
+# Layout picture by unit, with the cells named in LAYOUT_HIGHLIGHT drawn on top
+LAYOUT_PICTURE ?= $(CHECK_DIR)/layout.png
+LAYOUT_TITLE ?= $(DESIGN_NAME) release 1.0
+LAYOUT_HIGHLIGHT ?=
+layout-picture: $(FINAL_ODB)
+	@echo "== layout picture"
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" python3 scripts/layout_picture.py \
+	  --def $(LAYOUT_DIR)/5_final.def --out $(LAYOUT_PICTURE) --title "$(LAYOUT_TITLE)" \
+	  $(if $(LAYOUT_HIGHLIGHT),--highlight $(LAYOUT_HIGHLIGHT))
+
 # Tests
 test: test-model test-schedule test-unit test-formal check-reset test-function test-eco test-flow
 
@@ -174,6 +185,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_ODB) $(ECO_FINAL_ODB)
 	wait $$views || { echo "views: failed (see $(LAYOUT_LOGS)/views.log)"; status=1; }; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory cell-classes || status=1; \
+	$(MAKE) --no-print-directory -o $(FINAL_ODB) layout-picture || status=1; \
 	$(MAKE) --no-print-directory -o $(FINAL_ODB) eco-signoff || status=1; \
 	exit $$status
 

@@ -116,4 +116,8 @@ eco-signoff: $(ECO_FINAL_ODB) $(ECO_SYNTH_NETLIST)
 	wait $$views || { echo "views: failed (see $(ECO_LAYOUT_DIR)/logs/views.log)"; status=1; }; \
 	$(ECO_MAKE) check-views || status=1; \
 	$(ECO_MAKE) cell-classes || status=1; \
+	mkdir -p $(ECO_DIR)/checks; \
+	cut -d' ' -f1 $(ECO_LAYOUT_DIR)/reports/eco_cells.txt > $(ECO_DIR)/checks/highlight.txt; \
+	$(ECO_MAKE) layout-picture LAYOUT_TITLE="$(DESIGN_NAME) release 1.1 (ECO cells highlighted)" \
+	  LAYOUT_HIGHLIGHT=$(ECO_DIR)/checks/highlight.txt || status=1; \
 	exit $$status
