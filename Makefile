@@ -193,18 +193,20 @@ signoff: $(SYNTH_NETLIST) $(FINAL_ODB) $(ECO_FINAL_ODB)
 # SRAM clock check and the register file report read. An ECO keeps the clock tree of the release
 # that it starts from.
 CLOCK_TREE_ODB ?= $(LAYOUT_DIR)/3_cts.odb
+# Options that make passes no lower make itself: an ECO's checks name its databases as made (-o)
+MAKE_OLD ?=
 signoff-checks: $(SYNTH_NETLIST) $(FINAL_ODB)
 	@status=0; \
 	echo "== SRAM input registers in the final netlist"; \
 	NETLIST=$(FINAL_NETLIST) LIBERTY="$(LIBS_SLOW)" sta -no_init -no_splash -exit scripts/check_sram_inputs.tcl || status=1; \
 	echo "== floorplan and scan targets on the final database"; \
 	env $(CHECK_ENV) ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory $(MAKE_OLD) check-reset || status=1; \
 	echo "== scan shift through every chain of the final database"; \
 	python3 scripts/scan_shift.py $(FINAL_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(CLOCK_TREE_ODB) || status=1; \
-	$(MAKE) --no-print-directory check-sram-clock SRAM_CLOCK_ODB=$(FINAL_ODB) \
+	$(MAKE) --no-print-directory $(MAKE_OLD) check-sram-clock SRAM_CLOCK_ODB=$(CLOCK_TREE_ODB) || status=1; \
+	$(MAKE) --no-print-directory $(MAKE_OLD) check-sram-clock SRAM_CLOCK_ODB=$(FINAL_ODB) \
 	  SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \
-	$(MAKE) --no-print-directory register-file-report REGISTER_FILE_ODB=$(FINAL_ODB) \
+	$(MAKE) --no-print-directory $(MAKE_OLD) register-file-report REGISTER_FILE_ODB=$(FINAL_ODB) \
 	  REGISTER_FILE_SPEF=$(SIGNOFF_SPEF_SLOW) || status=1; \
 	exit $$status

@@ -244,3 +244,100 @@ Floorplan review
        per rail, and the chip adds the drop of its own grid. The integration notes state the
        block's share.
      - Sign-off's ir check.
+
+
+Release 1.1 ECO review
+======================
+
+The ECO plan (the design plan, Release 1.1 ECO) and the RTL patch were given one review pass by a
+reviewer who had only the requirements, the plan and the patch. The pass ran after the ECO script
+had been written and tried once (run E1), so its findings were checked against that run. The
+saturation condition was worked at every boundary (131071.5, 131071.49, 131072, -131072.5,
+-131072.515625, exponents 143 to 145, infinities, NaN, zero and subnormals) against an independent
+rounding model, with no mismatch, as were the held cavity, the set and clear order, the read timing
+and both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The random-pattern comparison can judge a changed register unchanged. Bit ``16 + k`` of
+       ``response_read_data`` differs only when about nine inputs of its cone line up (a STATUS read
+       executing, the sticky bit set, no other selected register giving 1), which the reviewer's
+       model of the 8,192 patterns hits in only a few of them, so one of the eight bits can be missed
+       in some draws. Such a register keeps its release cone.
+     - medium
+     - None in the script. Its draw is fixed (seed 1), and in run E1 and run P18 it lists all eight
+       ``response_read_data[16..23]`` among its 41 changed pins. Sign-off's equivalence check
+       proves every register of the final database against the patched netlist, so a missed
+       register fails sign-off.
+     - ``build/eco/patch.rpt``; sign-off equiv (5,502 of 5,502 registers proved in run E1).
+   * - 25
+     - A new flop that takes its clock from the nearest flop could land on a gated clock leaf
+       (``operand_clk`` beside ``u_float_to_int``), whose gate has no edge when the Q flag is
+       captured, so a Q-only saturation would never set a bit.
+     - medium
+     - No fault in the script: it takes as siblings only flops whose clock and reset come from the
+       same source in the patched netlist (the ungated root for all eleven). The plan now says so.
+     - Sign-off equiv (clocks of 5,502 registers proved); testbench ``+test=saturation`` on the RTL.
+   * - 26
+     - ``rf_drive_valid`` and ``rf_drive_cavity`` drive only their ports in release 1.0. The patch
+       gives them internal loads far from the west pins, on paths with little of the port budget
+       left.
+     - medium
+     - Kept: sign-off's port budgets pass on the ECO's database, and the worst output setup of the
+       RF port moved from +0.987 to +0.967 ns (slow corner).
+     - Sign-off timing (output setup and hold of every port).
+   * - 27
+     - The nearest flop with room can lie far away, so a new flop lengthens a leaf, and its
+       neighbours' clock arrival moves.
+     - medium-low
+     - Each of the clock, reset and scan enable nets is chosen on its own fanout. No distance bound
+       is set. Sign-off's clock slew (118.61 ps, unchanged) and port skew (0.254 ns on ``clk``)
+       and the SRAM clock check pass on the ECO's database.
+     - Sign-off clocks; ``make signoff-checks`` on the ECO's database.
+   * - 28
+     - With every release cell locked, a new scan flop (16.8 um) may find room only far from its
+       cone.
+     - medium-low
+     - No displacement bound. The stage writes each new cell's place
+       (``reports/eco_cells.txt``), and the new flops' paths pass setup.
+     - ``reports/eco_cells.txt``; sign-off timing.
+   * - 29
+     - A dead-cell list taken from the synthesized netlists would miss repair buffers between a
+       swept gate and its old load and leave them floating.
+     - low
+     - No fault: the list is taken from the release's final netlist, repair buffers included (the
+       sweep removes ``fanout9288`` and 17 ``wire*`` buffers), and the stage fails if a swept cell
+       still drives a live load.
+     - ECO stage log; sign-off structure (no undriven input).
+   * - 30
+     - The positive saturation flag is taken from the carry of the rounding incrementer, the deepest
+       part of the converter. It can be written from the operand bits alone (``!nan & (sign ?
+       (e >= 145 | e == 144 & f > 32) : (e >= 144 | e == 143 & f[22:6] == 17'h1FFFF))``, equal
+       over all 2^32 inputs).
+     - low
+     - Not applied in release 1.1. Its worst setup path is exactly this one
+       (``u_sample_port.operand_value[24]`` to ``drive_hold_saturated_i``, +0.057 ns at the slow
+       corner), so the shallow form is the first change for a later ECO.
+     - Sign-off timing.
+   * - 31
+     - ``ID`` reads 0x4B4B0001 in both releases, so software that reads ``STATUS[23:16]`` as 0
+       cannot tell release 1.0 from a release 1.1 without saturation.
+     - low
+     - Not applied. The change request fixes the register map apart from the new bits. The
+       integration notes give the way to tell the releases apart (a saturating drive).
+     - None.
+   * - 32
+     - The plan locked release cells only in the patch stage, while the frozen table allows moved
+       cells.
+     - low
+     - The plan now states that the repair rounds lock every cell that they leave as it was, and
+       the frozen table names the two cells that the resizer round resized and moved.
+     - Sign-off frozen (placement).

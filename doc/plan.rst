@@ -279,10 +279,32 @@ buffers again (see `Die size`_).
 The lane count was set at the first synthesis. Without ABC buffers it gives 23,712 cells with one lane,
 31,701 with two and 40,428 with three (RTL of run P2). Two lanes come nearest the planned 31,000
 synthesized cells, and the throughput figures of the specification are stated for two lanes, so
-``LANES`` stays at 2. The plan's 32,000 placed cells allowed about 1,000 cells for scan and repair.
-Placement adds about 9,000 buffers (most on the scan enable, reset and register-file select nets) and
-one tie cell for each unused flop reset pin, so the placed count is corrected to about 45,000 (run
-P4), well inside the specification's ceiling of 64,000. No logic was added or removed to move it.
+``LANES`` stays at 2.
+
+The first plan allowed about 1,000 cells for scan and repair on top of the synthesized logic, for
+about 32,000 placed cells. That was too few. Each scan flop replaces its plain flop in place, so
+scan costs area rather than cells, while the floorplan removes the ABC buffers and placement, the
+clock tree and routing add buffers and tie cells. The planned size is therefore the one measured by
+class on release 1.0's final database (``make cell-classes``, run P17), with 42,487 cells after
+placement and 46,442 at sign-off, inside the specification's ceiling of 64,000. No logic was added
+or removed to move it.
+
+=============================================  ========  ===========
+Class                                          Cells     Area (um2)
+=============================================  ========  ===========
+synthesized logic, flops and clock gates       33,167    634,583
+of these, scan flops (area over a plain flop)  5,483     79,665
+clock tree                                     2,305     43,742
+hold buffers                                   1,026     17,132
+repair buffers (slew, fanout, timing)          7,300     72,088
+port buffers                                   352       5,118
+tie cells                                      2,006     14,559
+antenna diodes                                 286       1,557
+total                                          46,442    788,778
+=============================================  ========  ===========
+
+Most repair buffers sit on the scan enable, reset and register file select nets, and each flop
+reset pin that its register does not use takes a tie cell.
 
 The multiplier and the reciprocal share the sub-modules ``kf_booth_rows`` and
 ``kf_carry_save_tree``, and the adder uses ``kf_leading_zeros``. Synthesis flattens every module
@@ -823,3 +845,69 @@ at both corners                                   database, ``make signoff`` on 
 register file area share and port slack           ``make register-file-report``, ``make signoff``
                                                   on the final database
 ================================================  ==================================================
+
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the drive saturation bits of ``STATUS`` (see the interface specification,
+Registers). Release 1.0 was handed to chip integration, so the change is made as an all-layer ECO on
+release 1.0's final database, and release 1.0 is still rebuilt and signed off beside it. Release 1.0
+has no spare cells, so every new cell is placed in free sites among the locked release cells, and
+its wires are routed on every layer.
+
+Change
+------
+
+``kf_float_to_int`` flags a drive value whose rounded result lies outside -131072..131071, or that
+is infinite. The sample port keeps the flag of each component with the held value and registers
+their OR with ``rf_drive_valid`` (``drive_saturated``). The control registers set bit ``16 + c`` of
+``STATUS`` in the cycle after ``rf_drive_valid`` with cavity ``c`` and a saturated drive, and a
+set wins over a clear in the same cycle, as for the innovation faults. The change adds 11 flops and
+no port, clock or memory.
+
+Patch
+-----
+
+The RTL, model and testbench changes stand as patches in ``eco/``. ``make eco-tree`` applies them
+to a copy of the sources in ``build/eco/tree``, and ``make test-eco`` runs sign-off's function
+checks (bench, coverage, mutants) on that copy. ``make eco-synth`` synthesizes the patched RTL with
+the release's synthesis script.
+
+``scripts/eco_cones.py`` then compares the two synthesized netlists register by register. A
+register, macro or output whose input cone differs in structure is taken as changed only where it
+also differs in function on 8,192 random patterns of its registers and inputs, at densities from 2%
+to 98%, because ABC restructures about 2,000 cones that the RTL change does not touch. Sign-off's
+equivalence check then proves the final database against the patched netlist. For each changed
+register input, the script copies the new cone gate by gate down to nets that the release's final
+database already carries with the same structure, and lists the release cells that lose their last
+load. The patched netlist names the eight sticky bits ``u_control_registers.read_word[336..343]``.
+
+On the release's ``5_final.odb``, ``flow/eco_function.tcl`` takes the fill out, creates the copied
+cells and the new flops (as ``sg13g2_sdfrbpq_1``), connects them, moves the changed registers'
+``D`` pins and sweeps the dead cells. Each new cell is put at the centre of the cells that it
+connects to and legalized with every release cell locked. Each new flop takes its clock, its reset and its
+scan enable, each on its own, from the nearest release flop whose clock and reset come from the same
+source in the patched netlist (the same clock gate output or the ungated root) and whose net on that
+pin has fewer than 8 loads, so no net breaks the library's fanout limit. It joins the scan chain
+just ahead of the nearest such flop. Every net whose connections changed has its wires destroyed and is routed again,
+globally and in detail, followed by antenna repair and fill. The stage fails if any release cell
+moved, if the route leaves a violation or an antenna, or if a reference of the patch is missing in
+the database.
+
+Two repair rounds follow in ``build/eco/layout``, as in release 1.0 (the resizer's, then the repair
+on the extraction), each passing the database through when the extraction fails nothing. They too
+lock every cell that they leave as it was, so a release cell moves only where a round resizes it,
+and the frozen table names each such cell. The finish
+stage writes the GDS, the netlist and the parasitics.
+
+Sign-off
+--------
+
+``signoff/kenmare_kf-saturation.toml`` repeats release 1.0's configuration with the patched design,
+the resynthesized netlist as ``files.synth`` and the ECO's final database. Its ``[frozen]`` table
+starts from release 1.0's final database and keeps the pins, the pin order, the outline, the
+placement and the clock tree, with the swept cells, the cells that the repair round resized and the
+new flops named as exceptions. Its goals bound the cells added, removed, resized and moved and the
+nets rerouted, from the patch's size. ``make signoff`` rebuilds release 1.0, lays out the ECO, and
+signs off both, with the project's checks on both final databases.

@@ -13,7 +13,7 @@ ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_TREE_SOURCES := design.json $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
 ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 
-.PHONY: eco-tree eco-synth eco-layout eco-signoff eco-signoff-checks eco-views test-eco
+.PHONY: eco-tree eco-synth eco-layout eco-signoff eco-checks eco-views test-eco
 
 # Patched tree
 # The tree is a copy of the sources that the patches touch or read, patched, with a design
@@ -55,14 +55,15 @@ test-eco: $(ECO_DESIGN_JSON)
 RELEASE_LAYOUT_DIR := build/layout
 RELEASE_FINAL_ODB := $(RELEASE_LAYOUT_DIR)/5_final.odb
 RELEASE_FINAL_NETLIST := $(RELEASE_LAYOUT_DIR)/5_final.v
-ECO_CONE_INPUTS := $(ECO_SYNTH_NETLIST) $(SYNTH_DIR)/$(DESIGN_NAME).v $(RELEASE_FINAL_NETLIST) scripts/eco_cones.py
+RELEASE_SYNTH_NETLIST := build/synth/$(DESIGN_NAME).v
+ECO_CONE_INPUTS := $(ECO_SYNTH_NETLIST) $(RELEASE_SYNTH_NETLIST) $(RELEASE_FINAL_NETLIST) scripts/eco_cones.py
 
 $(ECO_DIR)/patch.sha256: $(ECO_CONE_INPUTS) FORCE
 	$(call content_stamp,$@,$(ECO_CONE_INPUTS),$(LIBS_SLOW))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha256
 	@echo "eco: cones of the changed registers (report in $(ECO_DIR)/patch.rpt)"
-	python3 scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_NETLIST) \
+	python3 scripts/eco_cones.py --old $(RELEASE_SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	  --final $(RELEASE_FINAL_NETLIST) --liberty $(LIBS_SLOW) --tcl $@.new --report $(ECO_DIR)/patch.rpt
 	mv $@.new $@
 
@@ -95,13 +96,22 @@ eco-layout: $(ECO_FINAL_ODB)
 
 # Hand-off views, sign-off and the project's checks of the ECO
 # Each runs in a make of its own with the ECO's folders, taking the ECO's final database as made.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) -o $(ECO_SYNTH_NETLIST) \
-  -o $(RELEASE_LAYOUT_DIR)/3_cts.odb -o $(RELEASE_LAYOUT_DIR)/1_1_floorplan.odb \
+# Make passes -o to no lower make, so the checks hand it on in MAKE_OLD. Without it, a lower make
+# judges the ECO's stages with the ECO's folders as the release's and lays the patch out again.
+ECO_OLD = -o $(ECO_FINAL_ODB) -o $(ECO_SYNTH_NETLIST) -o $(RELEASE_LAYOUT_DIR)/3_cts.odb \
+  -o $(RELEASE_LAYOUT_DIR)/1_1_floorplan.odb
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_OLD) MAKE_OLD="$(ECO_OLD)" \
   CLOCK_TREE_ODB=$(RELEASE_LAYOUT_DIR)/3_cts.odb FLOORPLAN_ODB=$(RELEASE_LAYOUT_DIR)/1_1_floorplan.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
   VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) \
   SIGNOFF_SPEF_SLOW=$(SIGNOFF_OUT)/kenmare_kf-$(ECO_NAME)/parasitics/slow_1p08V_125C.spef \
   SIGNOFF_SPEF_FAST=$(SIGNOFF_OUT)/kenmare_kf-$(ECO_NAME)/parasitics/fast_1p32V_m40C.spef \
   REGISTER_FILE_REPORT=$(ECO_DIR)/checks/register_file.rst CHECK_DIR=$(ECO_DIR)/checks
+
+eco-checks:
+	@status=0; \
+	$(ECO_MAKE) signoff-checks || status=1; \
+	$(ECO_MAKE) cell-classes || status=1; \
+	exit $$status
 
 eco-views: $(ECO_FINAL_ODB)
 	$(ECO_MAKE) views

@@ -72,7 +72,8 @@ def main():
     # Collect the sources
     with open(args.design) as handle:
         design = json.load(handle)
-    rtl = [os.path.join(os.path.dirname(os.path.abspath(args.design)), name) for name in design["files"]]
+    # Sources are named from the project's root, as sign-off reads them
+    rtl = [os.path.abspath(name) for name in design["files"]]
     models = [os.path.join(args.sram_models, name) for name in SRAM_MODELS]
     models += [os.path.join(args.cell_models, name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
     for path in rtl + models:
