@@ -16,3 +16,20 @@ kenmare_kf,setup_slack_ns,0.206113
 kenmare_kf,synth_cells,35847
 kenmare_kf,timed_endpoints,30874
 kenmare_kf,wire_length_um,4.04643e+06
+kenmare_kf-saturation,bench_power_from_ns,106915
+kenmare_kf-saturation,bench_power_to_ns,196605
+kenmare_kf-saturation,bench_round_cycles,1344
+kenmare_kf-saturation,bench_update_cycles,168
+kenmare_kf-saturation,cell_area_um2,790868
+kenmare_kf-saturation,core_area_um2,2.17151e+06
+kenmare_kf-saturation,die_area_um2,2.30287e+06
+kenmare_kf-saturation,excepted_endpoints,10
+kenmare_kf-saturation,exceptions,7
+kenmare_kf-saturation,hold_slack_ns,0.012129
+kenmare_kf-saturation,max_delays_ns,8.333
+kenmare_kf-saturation,period_ns,8.333
+kenmare_kf-saturation,power_mw,40.2369
+kenmare_kf-saturation,setup_slack_ns,0.056627
+kenmare_kf-saturation,synth_cells,36030
+kenmare_kf-saturation,timed_endpoints,30940
+kenmare_kf-saturation,wire_length_um,4.07908e+06
