@@ -44,8 +44,11 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-# Function checks of the patched copy
+# Function checks of the patched copy: the unit benches of the patched tree (the converter's
+# saturation flag among them), then sign-off's function checks
 test-eco: $(ECO_DESIGN_JSON)
+	@echo "== unit benches of the patched tree"
+	$(ECO_TREE)/tests/unit/run --build $(ECO_DIR)/unit
 	@echo "== sign-off checks on the patched RTL: $(ECO_FUNCTION_CHECKS)"
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/eco_function
 
