@@ -341,3 +341,13 @@ and both resets.
      - The plan now states that the repair rounds lock every cell that they leave as it was, and
        the frozen table names the two cells that the resizer round resized and moved.
      - Sign-off frozen (placement).
+   * - 33
+     - The converter's unit bench in the patched tree checked only the converted value, so a wrong
+       ``saturated`` output of ``kf_float_to_int`` was caught only through ``STATUS`` in the
+       top-level bench, where few drives lie at the range's edges. This was found by reading the
+       patched tree's benches after run E1's sign-off.
+     - low
+     - The fourth patch (``eco/4_drive_saturation_unit.patch``) gives each unit vector the model's
+       flag and adds both neighbours of the tie at -131072.5. No RTL or layout input changes.
+     - ``make test-eco`` (unit benches of the patched tree); four hand mutants of the flag (tie
+       bound, exponent bound, NaN guard) each fail it.

@@ -16,6 +16,34 @@ are those of run P17 (built from commit bfc2175, the flow of release 1.0), the c
 which passed sign-off (SIGNOFF PASS; see the README).
 
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on release 1.0's final database. Its outline, pins, pin order, supply pins,
+clocks, memories and scan ports are those of release 1.0, so a chip floorplan and grid made for
+release 1.0 take it unchanged. What changes for the chip:
+
+- ``STATUS`` bits 23:16 report drive saturation for cavities 0 to 7, sticky until written with 1
+  under ``WSTRB[2]`` (interface specification, Registers). Release 1.0 reads them as 0, and ``ID``
+  reads 0x4B4B0001 in both releases, so software tells the releases apart only by a saturating
+  drive.
+- The netlist has 11 more flops (5,502), all on the eight scan chains. The chains of ``clk`` gain
+  11 flops between them, so test patterns made for release 1.0 do not fit release 1.1 (the chain
+  order is in ``build/eco/layout/reports/scan_chains.txt``).
+- The timing views change with the layout. Worst setup slack falls from +0.206 to +0.057 ns at the
+  slow corner (a path inside the block), and worst hold from +0.021 to +0.012 ns at the fast
+  corner (an ``rf_probe_q`` input into its capture register). The port budgets still hold, with
+  the worst RF output setup at +0.967 ns against +0.987 ns.
+- Power over the workload run rises from 40.09 to 40.24 mW.
+
+``make eco-views`` writes release 1.1's views into ``build/eco/views`` in the same files and forms
+as release 1.0's (see Views). Use release 1.1's GDS, netlist, Liberty, SPEF and SDC together,
+never mixed with release 1.0's. In run P19 the LEF abstract of release 1.1 is byte-identical to
+release 1.0's (``diff`` of the two files), so a chip floorplan keeps its abstract. The Liberty
+models differ in their timing values and in the cell area (2,125,451.000 against 2,125,451.750
+um2), the netlist in the patch's cells, and the SPEF, GDS and SDC files with the layout.
+
+
 Outline
 =======
 

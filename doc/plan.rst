@@ -285,18 +285,18 @@ The first plan allowed about 1,000 cells for scan and repair on top of the synth
 about 32,000 placed cells. That was too few. Each scan flop replaces its plain flop in place, so
 scan costs area rather than cells, while the floorplan removes the ABC buffers and placement, the
 clock tree and routing add buffers and tie cells. The planned size is therefore the one measured by
-class on release 1.0's final database (``make cell-classes``, run P17), with 42,487 cells after
-placement and 46,442 at sign-off, inside the specification's ceiling of 64,000. No logic was added
+class on release 1.0's final database (``make cell-classes`` in run P19),
+with 42,487 cells after placement and 46,442 at sign-off, inside the specification's ceiling of 64,000. No logic was added
 or removed to move it.
 
 =============================================  ========  ===========
 Class                                          Cells     Area (um2)
 =============================================  ========  ===========
-synthesized logic, flops and clock gates       33,167    634,583
+synthesized logic, flops and clock gates       33,162    634,510
 of these, scan flops (area over a plain flop)  5,483     79,665
 clock tree                                     2,305     43,742
 hold buffers                                   1,026     17,132
-repair buffers (slew, fanout, timing)          7,300     72,088
+repair buffers (slew, fanout, timing)          7,305     72,161
 port buffers                                   352       5,118
 tie cells                                      2,006     14,559
 antenna diodes                                 286       1,557
@@ -870,8 +870,10 @@ Patch
 -----
 
 The RTL, model and testbench changes stand as patches in ``eco/``. ``make eco-tree`` applies them
-to a copy of the sources in ``build/eco/tree``, and ``make test-eco`` runs sign-off's function
-checks (bench, coverage, mutants) on that copy. ``make eco-synth`` synthesizes the patched RTL with
+to a copy of the sources in ``build/eco/tree``, and ``make test-eco`` runs the copy's unit benches
+and sign-off's function checks (bench, coverage, mutants) on it. The fourth patch gives the
+converter's unit bench the saturation flag: each of its 2,000 vectors carries the model's flag
+(138 saturate), among them both neighbours of the ties at 131071.5 and -131072.5. ``make eco-synth`` synthesizes the patched RTL with
 the release's synthesis script.
 
 ``scripts/eco_cones.py`` then compares the two synthesized netlists register by register. A
