@@ -226,3 +226,42 @@ folder under the run's name.
        iteration 37; 0 after each ECO round; sign-off DRC, LVS, antenna and routing checks clean
      - 718,319 placed; 788,778 at sign-off
      - 42,487 placed; 46,442 at sign-off (no fill)
+   * - E1 (``p19_release_1_1.rst``), release 1.1 trial
+     - the ECO of 1b32f8a on run P17's release database, in the working build folder
+     - release 1.1 ECO (patch, two repair rounds, finish) and its sign-off (``--record``, then
+       ``--release``); SIGNOFF PASS
+     - +0.021 routed after the patch; +0.057 at sign-off (slow corner, ``func``)
+     - 0 at sign-off
+     - +0.012 (fast) at sign-off
+     - 0
+     - 0 after the patch's route and after its antenna round; sign-off DRC, LVS, antenna and
+       routing checks clean
+     - 790,868 at sign-off
+     - 46,600 at sign-off (no fill)
+   * - P18 (``p19_release_1_1.rst``)
+     - 0cd6a67, stages to the release's detailed route from run P17 (fast-forwarded to eecfc14
+       while the ECO's stages ran)
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.0's ECO rounds and finish (byte-identical
+       to run P17's), release 1.0's sign-off (SIGNOFF PASS) and own checks, the release 1.1 ECO
+       (byte-identical to run E1's); cut off by the machine's shutdown during the ECO's sign-off
+     - +0.206 at release 1.0's sign-off
+     - 0
+     - +0.021 (fast)
+     - as run P17
+     - as run P17
+     - 788,778 at sign-off
+     - 46,442 at sign-off (no fill)
+   * - P19 (``p19_release_1_1.rst``), the closing run of release 1.1
+     - 98aa9e3 from an empty build folder, not changed during the run
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.0 from the RTL and the release 1.1 ECO
+       to GDS, both sign-offs, own checks and views; SIGNOFF PASS for both, exit 0 after 397 minutes
+     - +0.118 placed; -1.287 at global route; -1.478 routed; +0.206 at release 1.0's sign-off;
+       +0.057 at release 1.1's (slow corner, ``func``)
+     - 0 at both sign-offs
+     - +0.021 (1.0) and +0.012 (1.1), fast corner
+     - 0 at global route; 2 tiles handed on in round 4_2_eco
+     - router violations 26,905, 9,704, 8,856, 500 and 145 after iterations 0 to 4, 0 after
+       iteration 42; 0 after each ECO round and the patch; DRC, LVS, antenna and routing clean at
+       both sign-offs
+     - 718,319 placed; 788,778 (1.0) and 790,868 (1.1) at sign-off
+     - 42,487 placed; 46,442 (1.0) and 46,600 (1.1) at sign-off (no fill)
