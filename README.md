@@ -35,8 +35,8 @@ runs P17 and E1).
   (interface specification, Registers), added as an all-layer functional ECO on release 1.0's final
   database (`doc/plan.rst`, Release 1.1 ECO). Its sign-off configuration is
   `signoff/kenmare_kf-saturation.toml`. `signoff run --release` on it and run P19's ECO
-  database read SIGNOFF PASS with 31 checks passed (`runs/release_1_1.rst`). The commit after 98aa9e3 adds a unit bench of the converter's saturation flag to
-  the patched tree (`make test-eco`); it changes no input of a build stage.
+  database read SIGNOFF PASS with 31 checks passed (`runs/release_1_1.rst`). The commits after 98aa9e3 add a unit bench of the converter's saturation flag to
+  the patched tree (`make test-eco`), which changes no input of a build stage, and the records.
 
 The project's own checks (SRAM input registers, floorplan and outline, four-state reset, scan shift
 through every chain, SRAM clock lead and clock balance, the register file report, the view check and
@@ -73,7 +73,7 @@ E1, the ECO's trial. Records are in `runs/`.
 |---|---|---|
 | outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um | unchanged (frozen pins, pin order and outline pass) |
 | routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (37.79%, 4.99 m); the ECO rounds' touched nets overflowed on 2 tiles in round 4_2_eco, routed clean | the patch's 382 touched nets routed with no overflow |
-| detailed route to zero violations | 0 after iteration 37 and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off |
+| detailed route to zero violations | 0 after iteration 42 (run P17's record gives 37) and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off |
 | `clk` 120 MHz (8.333 ns), setup at every corner with OCV | `func` +0.206 / +1.579 / +1.961 ns (slow / typical / fast), `shift` +12.186 / +15.270 / +17.041 ns; worst path into `u_register_file/entry[277]` | `func` +0.057 / +1.578 / +1.960 ns, `shift` +12.120 / +15.232 / +17.020 ns; worst path `u_sample_port.operand_value[24]` into the new `drive_hold_saturated_i` |
 | hold at every corner | +0.147 / +0.074 / +0.021 ns in `func` and `shift` | +0.117 / +0.058 / +0.012 ns in `func` and `shift` |
 | SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | lead 1.867 / 0.760 ns, `aclk` minus `clk` +0.266 / +0.163 ns | lead 1.882 / 0.765 ns, `aclk` minus `clk` +0.254 / +0.159 ns |
