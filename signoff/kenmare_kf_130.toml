@@ -76,11 +76,13 @@ needs = ["build/layout/5_final.v", "build/layout/5_final.slow.spef", "build/layo
 
 # Power
 # Measure over the eight back-to-back rounds of the workload run, between the figures it prints.
+# The bench runs clk at the first +period_ns it is given, which is otherwise the design's 8.333 ns, so the grade passes the workload
+# its own period, 7.692 ns, the period at which the func mode signs it off.
 # The chip feeds the block where its TopMetal2 straps cross the TopMetal1 pins. Those straps are taken
 # to run east-west, one VDD and one VSS strap every 151.2 um. Only pins west of x = 1700 um are fed, so
 # every point stays on metal while the outline moves by up to one strap pitch.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=7.692"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [
