@@ -11,6 +11,7 @@ proc microns2 {master} {
 # Name patterns of the cells that the flow adds, first match wins
 set classes {
   tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
+               lane_clock_delay_*
                */clkbuf_* */clkload* */clock_sink_buffer_*}
   hold        {hold* */hold*}
   repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* eco_* */fanout* */wire* */load_slew*
