@@ -268,6 +268,8 @@ foreach role {history_1 history_0 state gain_q gain_i} {
 
 # Delay the register tree at its root until it lags the SRAMs by the lead at both corners,
 # and delay whichever of clk and aclk is earlier until the two are within 0.3 ns
+# The fast lead gets 0.12 ns over its limit, since the extracted tree of trial T4 came out 0.088 ns
+# shorter on the lead at the fast corner than this stage's estimate.
 # Each delay cell goes one row further north of the port than the last, so legalization leaves the
 # chain in place (run P9's first try stacked 15 at one point and aclk came out 0.4 ns later after
 # legalization). A gap of more than 1.5 ns takes the slowest delay cell.
@@ -301,7 +303,7 @@ while {1} {
   set aclk_slow [register_arrival aclk slow]
   set aclk_fast [register_arrival aclk fast]
   set short_slow [expr {$lead_slow + 0.05 - ($clk_slow - [sram_arrival slow])}]
-  set short_fast [expr {$lead_fast + 0.05 - ($clk_fast - [sram_arrival fast])}]
+  set short_fast [expr {$lead_fast + 0.12 - ($clk_fast - [sram_arrival fast])}]
   layout_log [format "clk %.3f/%.3f ns, aclk %.3f/%.3f ns, SRAM lead short by %.3f/%.3f ns (slow/fast)" \
     $clk_slow $clk_fast $aclk_slow $aclk_fast $short_slow $short_fast]
   if {$added >= 24} {
@@ -387,13 +389,15 @@ repair_timing -hold -hold_margin 0.05
 legalize
 optimize_mirroring
 
-# Trim clk and aclk back within 0.2 ns of each other after legalization and repair
+# Trim clk and aclk back together after legalization and repair
+# A later aclk is trimmed from 0.1 ns on, since the extraction of trial T4 put aclk 0.166 ns
+# (slow) and 0.081 ns (fast) further after clk than this estimate.
 for {set trim 0} {$trim < 4} {incr trim} {
   estimate_parasitics -placement
   set gap_slow [expr {[register_arrival aclk slow] - [register_arrival clk slow]}]
   set gap_fast [expr {[register_arrival aclk fast] - [register_arrival clk fast]}]
   layout_log [format "aclk after clk by %.3f/%.3f ns (slow/fast)" $gap_slow $gap_fast]
-  if {$gap_slow > 0.2 || $gap_fast > 0.2} {
+  if {$gap_slow > 0.1 || $gap_fast > 0.1} {
     delay_root clk clock_trim_clk_$trim $gap_slow
   } elseif {$gap_slow < -0.2 || $gap_fast < -0.2} {
     delay_root aclk clock_trim_aclk_$trim [expr {-$gap_slow}]
