@@ -19,7 +19,7 @@ export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK
 
 .PHONY: FORCE synth test signoff signoff-checks model views \
   test-model test-schedule test-unit test-formal test-function test-flow test-early check-floorplan check-sram-inputs \
-  check-scan-shift check-reset check-copies register-file-report check-sram-clock check-views cell-classes layout-picture
+  check-scan-shift check-reset check-copies register-file-report check-sram-clock check-views cell-classes repair-nets layout-picture
 
 # Content stamps
 # A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
@@ -72,6 +72,10 @@ check-floorplan: $(PLACE_ODB) $(FLOORPLAN_ODB)
 cell-classes: $(SYNTH_NETLIST) $(FINAL_ODB)
 	@echo "== placed cells by class against the synthesized netlist"
 	ODB=$(FINAL_ODB) SYNTH_CELLS=$(SYNTH_DIR)/cells.txt openroad -no_init -no_splash -exit scripts/cell_classes.tcl
+
+repair-nets: $(FINAL_ODB)
+	@echo "== repair buffers by the net they distribute"
+	ODB=$(FINAL_ODB) openroad -no_init -no_splash -exit -threads 2 scripts/repair_nets.tcl
 
 check-scan-shift: $(PLACE_ODB)
 	@echo "== scan shift through every chain"
