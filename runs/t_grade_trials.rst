@@ -150,6 +150,35 @@ goals and record had not finished, and the 120 MHz run had passed the same check
 there is no verdict yet, none of these figures is a sign-off figure, and T4 is commit 41f2a8e,
 before the control registers' change of T5.
 
+T4's final database was then read by the project's own checks and by the checks that the stopped
+runs left, with the scripts, flow and configurations of commit b3678d6 in T4's checkout (its RTL
+and database stay T4's):
+
+- ``signoff run signoff/kenmare_kf_130.toml --only power`` with the workload given
+  ``+period_ns=7.692``: pass, 51.444 mW over the workload window (98,679 to 181,460 ns).
+- ``make signoff-checks``: SRAM input registers, register copies, floorplan, four-state reset,
+  scan shift (8 chains, 6,268 flops) and both register file reports pass (worst port +0.416 ns at
+  130 MHz, +1.057 ns at 120 MHz). The SRAM clock check fails on both databases:
+
+  ::
+
+    sram_clock_check: slow aclk minus clk 0.360 ns, at most 0.30 ns allowed      (3_cts.odb)
+    sram_clock_check: slow aclk minus clk 0.348 ns, at most 0.30 ns allowed      (5_final.odb)
+    sram_clock_check: fast SRAM lead 0.572 ns, at least 0.60 ns needed           (5_final.odb)
+
+  The clock tree stage had judged the same tree with its own estimate (slow wire capacitance scaled
+  by 1.3) and reported ``aclk`` 0.182 / 0.116 ns after ``clk`` and a lead of 1.730 / 0.660 ns
+  (slow / fast). Sign-off's extraction put ``aclk`` 0.166 ns (slow) and 0.081 ns (fast) further
+  after ``clk`` and took 0.088 ns off the fast lead. The clock tree stage now keeps 0.12 ns over the
+  fast lead's limit instead of 0.05 ns and trims a later ``aclk`` from 0.1 ns instead of 0.2 ns
+  (commit 8c78ad2). Sign-off timing had passed on T4 (slack 36 of 36), so the failure is one of the
+  plan's clock margins, not a timing miss.
+- ``signoff run signoff/kenmare_kf_130.toml --only drc,ir,gatesim,faults,goals -j 3``: gatesim 20
+  of 20, IR drop 0.184% (2.209 mV), DRC 0 violations (3,338 s) and faults 1 of 1 pass; goals
+  stopped with an error, since a run of these checks alone measures no cycle or area figure.
+- ``make cell-classes`` failed with "110 added cells match no class": the lanes' clock delay
+  buffers (``lane_clock_delay_*``) were not in the tree class. They are now (commit b3678d6).
+
 Not checked
 -----------
 
