@@ -445,8 +445,9 @@ the hold of the new flops, the four-state reset, the mode changes and the ties.
      - medium
      - Open. Run C1, which hung the clock gates on the register tree, raised the credit on this
        path from 0.083 to 0.22 ns but no variant gained after the tree's repair, so it was not
-       kept. At trial T2's global route the converter's worst is -0.004 ns.
-     - Trials T2 and T4 at global route; sign-off timing.
+       kept. At trial T2's global route the converter's worst is -0.004 ns. The gate's late clock
+       stays; at run R2's sign-off the converter class's worst is +0.297 ns at 130 MHz.
+     - Trials T2 and T4 at global route; run R2's sign-off timing (``runs/r2_release_2_0.rst``).
    * - G10
      - About 760 more flops do not fit 53% starting utilization in release 1.0's core. Synthesis of
        the changed RTL gives 609,037 um2 of cells, 54.8% of the core with the SRAMs (54.0% without the synthesis buffers, which the floorplan removes).
@@ -472,6 +473,8 @@ the hold of the new flops, the four-state reset, the mode changes and the ties.
      - The 0.1 ns hold margin at the west pins is the flow's figure; at sign-off it becomes 0.1 ns
        plus the flow-to-sign-off difference, which run G1 does not give.
      - low
-     - The flow's fast-corner hold of the five worst west endpoints is recorded with each trial and
-       compared with sign-off.
-     - Trial records; sign-off hold at the fast corner.
+     - The sign-off hold of the west capture registers is read at the fast corner. The trials did
+       not record it per endpoint. At run R2's sign-off extraction with the grade's ``func`` SDC the
+       worst ``rf_*`` input endpoint holds by +0.19 ns (release 1.1: +0.012 ns).
+     - Run R2 (``runs/r2_release_2_0.rst``, Hold at the west edge); sign-off hold at the fast
+       corner (+0.027 ns, inside the control registers).

@@ -20,23 +20,32 @@ Release 2.0
 ===========
 
 Release 2.0 is the 130 MHz speed grade of the block, with release 1.1's function in the RTL. It is
-one layout signed off twice, as ``kenmare_kf_130`` at 130 MHz and as ``kenmare_kf`` at 120 MHz.
-Release 2.0 is not signed off yet. Until it is, release 1.1 (commit 98aa9e3) is the signed-off
-release, and these notes describe what the chip will see:
+one layout signed off twice, as ``kenmare_kf_130`` at 130 MHz and as ``kenmare_kf`` at 120 MHz
+(run R2, commit 8c78ad2). What changes for the chip:
 
-- The outline, the signal and supply pins, their order, the memories and the scan ports stay those
-  of release 1.0, so the LEF abstract is meant to stay byte-identical. The floorplan keeps release
-  1.0's core (``CORE_SIZE``).
-- The timing models change with the layout, and each grade has its own SDC by mode
-  (``constraints/kenmare_kf_130.func.sdc`` and ``.shift.sdc`` beside the 120 MHz files). The
+- The outline, the signal and supply pins, their order, the memories and the scan ports are those
+  of release 1.0. The LEF abstract keeps every pin rectangle of release 1.0; it differs from
+  release 1.1's LEF in the ``ANTENNAGATEAREA`` of some input pins and in the extent of the
+  obstructions (x up to 1,780.945 um instead of 1,782.865 um), so refresh the abstract in the chip
+  floorplan and antenna check.
+- Use the timing models, SPEF, netlist and GDS of release 2.0 together. The Liberty models are
+  written at 120 MHz with ``kenmare_kf.func.*.sdc``. Each grade has its own SDC by mode and
+  corner in the views (``kenmare_kf.*.sdc`` at 120 MHz, ``kenmare_kf_130.*.sdc`` at 130 MHz). The
   grade's port budgets are ``rf_*`` 5.0 ns, ``rc_*`` 3.42 ns, ``m_axis_*`` 3.05 ns and
   ``s_axil_*`` 7.67 ns of ``aclk``, and shift stays at 40 ns.
+- Worst setup slack at the slow corner is +0.153 ns at 130 MHz and +0.602 ns at 120 MHz, inside
+  the block; worst hold is +0.027 ns at the fast corner. The block's clock insertion delay rose
+  to 3.92 ns (``clk``) and 4.00 ns (``aclk``) at the slow corner (release 1.1: 3.69 and 3.94 ns),
+  which your clock tree must balance. The worst port path is ``rc_ready`` at +0.241 ns at 130 MHz.
+- Power over the workload run is 47.74 mW at 120 MHz and 51.72 mW at 130 MHz (release 1.1:
+  40.24 mW).
 - ``STATUS`` bits 23:16 (drive saturation) are part of the RTL from release 2.0 on, with the same
   behaviour as in release 1.1.
 - The cycle-level behaviour at the ports is release 1.1's: a 168-cycle slot, a 1,344-cycle round,
   the drive output at step 165 of the update and the register access timing.
-- The netlist gains 766 flops, copies of the register file's select registers, all on the scan
-  chains, so test patterns made for release 1.1 do not fit release 2.0.
+- The netlist has 6,268 flops, 766 more than release 1.1 (copies of the register file's select
+  registers), all on the eight scan chains, so test patterns made for release 1.1 do not fit
+  release 2.0.
 
 Release 1.1
 ===========

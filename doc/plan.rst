@@ -971,6 +971,12 @@ so the flow gains about 0.1 ns from placement to sign-off. The grade is judged a
 global route against the same margins (``PLACE_SETUP_MARGIN`` 0.3 ns). The SRAM clock lead stays
 at 1.1 ns (slow) and 0.6 ns (fast), since the reads keep 1.9 ns and the writes 1.7 ns at 130 MHz.
 
+The clock tree stage judges the lead and the ``clk`` to ``aclk`` balance on its own estimate, and
+trial T4's extraction came out 0.088 ns shorter on the fast lead and put ``aclk`` 0.166 ns further
+after ``clk`` at the slow corner. The stage therefore builds the fast lead to 0.12 ns over its limit
+and trims a later ``aclk`` from 0.1 ns on. Run R2's final database reads a lead of 2.070 / 0.843 ns
+and ``aclk`` 0.088 / 0.075 ns after ``clk`` (slow / fast) with sign-off's extraction.
+
 Release 1.1 ECO
 ===============
 

@@ -346,3 +346,17 @@ folder under the run's name.
      - not run
      - 759,807 placed
      - 42,279 placed
+   * - R2 (``r2_release_2_0.rst``), the closing run of release 2.0
+     - 8c78ad2 from an empty build folder, not changed during the run
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 2.0 from the RTL to GDS, both grades'
+       sign-offs, own checks and views; SIGNOFF PASS for ``kenmare_kf_130`` and ``kenmare_kf``,
+       exit 0 after 212 minutes
+     - -0.597 placed; -0.533 at the clock tree; -0.776 at global route; +0.153 at sign-off at
+       130 MHz, +0.602 at 120 MHz (slow corner, ``func``)
+     - -15.52 placed; -26.08 at global route; 0 at both sign-offs
+     - +0.027 (fast) at both sign-offs
+     - 0 at global route (36.97%); no overflow in the ECO rounds
+     - router violations 0 after iteration 4 and after each ECO round; DRC, LVS, antenna and
+       routing clean at both sign-offs
+     - 759,807 placed; 832,073 at sign-off
+     - 42,279 placed; 46,467 at sign-off (no fill)

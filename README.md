@@ -8,47 +8,43 @@ the drive correction. Arithmetic is IEEE binary32 on two multiply-add lanes, a r
 32-entry register file, stepped by a generated schedule, and every result is bit-exact against the
 Python model. The block `kenmare_kf` is a flat hard block on IHP SG13G2 at 120 MHz with five kit
 SRAMs. Release 2.0, at the head of the repository, adds a 130 MHz speed grade (`kenmare_kf_130`)
-of the same block and is not signed off yet.
+of the same block, and one layout is signed off at both frequencies.
 
-![layout](runs/layout_1_1.png)
+![layout](runs/layout_2_0.png)
 
-*Release 1.1, run P19 (`make layout-picture`): standard cells shaded by unit, the five SRAMs with
-their channels, the pin groups on the die edge, and the 199 cells of the release 1.1 ECO in
-magenta. Supply straps and wires are not drawn. Release 1.0's picture, from the same run, is
-`runs/layout.png`.*
+*Release 2.0, run R2 (`make layout-picture`): standard cells shaded by unit, the five SRAMs with
+their channels and the pin groups on the die edge. Supply straps and wires are not drawn. Release
+1.1's picture is `runs/layout_1_1.png` and release 1.0's `runs/layout.png`, both from run P19.*
 
-**Signed off: release 1.1** (commit 98aa9e3, tag v1.1), with release 1.0 (commit 20e3ac1, tag
-v1.0). Run P19 is `make signoff SIGNOFF_FLAGS=--record` on a clean clone at commit 98aa9e3, with
-the locked files of that release beside it and an empty build folder, run whole under make and not
-changed during the run (`runs/p19_release_1_1.rst`). It rebuilt release 1.0 from the RTL to GDS,
-then the release 1.1 ECO on release 1.0's final database, and read **SIGNOFF PASS** for both:
-`kenmare_kf` with 30 checks passed and `kenmare_kf-saturation` with 30 checks passed.
-`signoff run --release` read SIGNOFF PASS for release 1.0 on run P17's database (30 checks,
-`runs/release.rst`) and for release 1.1 on run P19's ECO database (31 checks,
-`runs/release_1_1.rst`). The project's own checks passed on both final databases in run P19. Each
-release is built from its own commit with the locked files of its release, and neither is rebuilt
-at the head.
+**Signed off: release 2.0** (commit 8c78ad2), at 130 MHz as `kenmare_kf_130` and at 120 MHz as
+`kenmare_kf`, on one final database. Run R2 is `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone at commit 8c78ad2, with the locked files beside it and an empty build folder, run whole under
+make and not changed during the run (`runs/r2_release_2_0.rst`). It built release 2.0 from the RTL
+to GDS in 212 minutes and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
+checks passed each, and every own check and `make check-views` passed. `signoff run --release` on
+run R2's database is recorded in `runs/release_2_0.rst`. The commits after 8c78ad2 change only the
+records, the README, the documents and the script of `make repair-nets`.
 
-**Not signed off: release 2.0**, the head. It is the 130 MHz grade of release 1.1's block, one
-layout meant to be signed off as `kenmare_kf_130` (`signoff/kenmare_kf_130.toml`) at 130 MHz and
-as `kenmare_kf` (`signoff/kenmare_kf.toml`) at 120 MHz. The outline, pins, memories, function and
-cycle-level behaviour are release 1.1's (`doc/plan.rst`, Speed grade 130 MHz). What stands:
+Releases 1.0 (commit 20e3ac1, tag v1.0) and 1.1 (commit 98aa9e3, tag v1.1) were signed off by run
+P19 (`runs/p19_release_1_1.rst`) and by their `--release` runs (`runs/release.rst`,
+`runs/release_1_1.rst`). Each is built from its own commit with the locked files of its release,
+and neither is rebuilt at the head.
+
+Release 2.0 is the 130 MHz grade of release 1.1's block: the outline, pins, memories, function and
+cycle-level behaviour are release 1.1's (`doc/plan.rst`, Speed grade 130 MHz). How it got there:
 
 - Release 1.1 is folded into the RTL, model, testbench and vectors, and the tree equals the locked
   testbench and vectors. The functional ECO stage of release 1.1 and its scripts are removed; they
-  stay usable at commit 98aa9e3. `signoff run signoff/kenmare_kf_130.toml --only
-  lock,design,bench,coverage,mutants` passes on the head (bench 14 of 14, mutants 2 of 2).
+  stay usable at commit 98aa9e3.
 - Run G1 timed release 1.1's final database at 130 MHz and sorted its 441 failing endpoints by
   class (`runs/g1_grade_paths.rst`). The plan's changes for each class were reviewed once
   (`doc/design_review.rst`, Speed grade 130 MHz review) and are in the RTL: pre-decoded write
   selects, copies of the read, load and source selects within the fanout limit, a second schedule
-  ROM on its own step counter, and the drive converter's overflow from the operand bits.
-- The grade was judged at placement, clock tree and global route in trials T1 to T5
-  (`runs/t_grade_trials.rst`). Trial T4 (commit 41f2a8e) was routed in detail and taken through the
-  ECO rounds: 0 router violations after iteration 4, and on the flow's extraction after the last
-  round +0.082 ns setup at the slow corner (+1.699 fast), hold +0.156 / +0.039 ns, no failing
-  endpoint. Its finish stage and sign-off did not complete in the session, so no sign-off figure
-  exists for release 2.0, and T4 predates the control registers' change of trial T5.
+  ROM on its own step counter, and the drive converter's overflow from the operand bits. In run R2
+  no class fails at 130 MHz; the worst is the lanes at +0.153 ns (`runs/r2_release_2_0.rst`).
+- The grade was judged at placement, clock tree and global route in trials T1 to T5, and trial T4
+  was routed and checked (`runs/t_grade_trials.rst`). Its checks led to the clock tree's wider
+  margins on the fast SRAM lead and the `clk` to `aclk` balance, which run R2 carries.
 
 **RTL changes.** Release 1.0's RTL was frozen at commit 5a072c2. Every RTL change since names its
 reason in its commit: the release 1.1 change request, then run G1 and the grade's review cases.
@@ -66,30 +62,30 @@ its trials are in `runs/p9_floorplan.rst`.
 ## Targets and results
 
 The figures of releases 1.0 and 1.1 are run P19's (`make signoff SIGNOFF_FLAGS=--record` on a clean
-clone at commit 98aa9e3 from an empty build folder; `runs/p19_release_1_1.rst`). Release 2.0 is not
-signed off, and its figures are those of the trials named in each cell (`runs/t_grade_trials.rst`). Release 1.0's equal those
-of run P17, its first closing run (`runs/p16_extracted_eco.rst`), and release 1.1's those of run
-E1, the ECO's trial. Records are in `runs/`.
+clone at commit 98aa9e3 from an empty build folder; `runs/p19_release_1_1.rst`). Release 1.0's
+equal those of run P17, its first closing run (`runs/p16_extracted_eco.rst`), and release 1.1's
+those of run E1, the ECO's trial. Release 2.0's are run R2's at commit 8c78ad2
+(`runs/r2_release_2_0.rst`), one database signed off at both grades. Records are in `runs/`.
 
-| Target (specification) | Release 1.0 (run P19) | Release 1.1 (run P19) | Release 2.0 at 120 MHz | Release 2.0 at 130 MHz |
+| Target (specification) | Release 1.0 (run P19) | Release 1.1 (run P19) | Release 2.0 at 120 MHz (run R2) | Release 2.0 at 130 MHz (run R2) |
 |---|---|---|---|---|
-| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um | unchanged (frozen pins, pin order and outline pass) | release 1.0's die and core (`CORE_SIZE`), 54.8% starting utilization with the select copies as synthesized, 54.0% without the synthesis buffers and split ties as `make check-floorplan` counts it (trials T2 to T5, commit 5a86d7f on) | same database |
-| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (37.79%, 4.99 m); the ECO rounds' touched nets overflowed on 2 tiles in round 4_2_eco, routed clean | the patch's 382 touched nets routed with no overflow | global route overflow 0, 36.62% (trial T2) | same database |
-| detailed route to zero violations | 0 after iteration 42 (run P17's record gives 37) and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off | trial T4: 0 after iteration 4 and after each ECO round, 3.92 m of wire, 405,567 vias after 4_4_eco | same database |
-| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | `func` +0.206 / +1.579 / +1.961 ns (slow / typical / fast), `shift` +12.186 / +15.270 / +17.041 ns; worst path into `u_register_file/entry[277]` | `func` +0.057 / +1.578 / +1.960 ns, `shift` +12.120 / +15.232 / +17.020 ns; worst path `u_sample_port.operand_value[24]` into the new `drive_hold_saturated_i` | not timed on a routed database | trial T4 on the flow's extraction after the ECO round 4_4_eco: +0.082 ns slow, +1.699 ns fast, 0 failing endpoints (not a sign-off figure; `runs/t_grade_trials.rst`); trial T2 at global route -0.692 ns |
-| hold at every corner | +0.147 / +0.074 / +0.021 ns in `func` and `shift` | +0.117 / +0.058 / +0.012 ns in `func` and `shift` | not yet | trial T4 after 4_4_eco: +0.156 / +0.039 ns (slow / fast, the flow's extraction) |
-| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | lead 1.867 / 0.760 ns, `aclk` minus `clk` +0.266 / +0.163 ns | lead 1.882 / 0.765 ns, `aclk` minus `clk` +0.254 / +0.159 ns | trial T4: lead 1.730 / 0.660 ns, `aclk` minus `clk` +0.182 / +0.116 ns | same tree |
-| clock slew at most 150 ps, port skew at most 0.5 ns, fanout 8 | clock slew 118.61 ps; port skew 0.255 ns (`clk`), 0.012 ns (`aclk`) | clock slew 118.61 ps; port skew 0.254 ns (`clk`), 0.012 ns (`aclk`) | not yet | not yet |
-| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | 5,502 scan flops, the 11 new flops stitched into the `clk` chains; shifted through every chain | 6,268 scan flops stitched into 8 chains (trial T2) | same database |
-| static IR drop 3% per rail | 0.16% VDD, 0.31% VSS | 0.16% VDD, 0.31% VSS | 0.69% VDD, 0.24% VSS at placement (trial T2, the flow's estimate) | same database |
-| placed cells within the ceiling of 64,000 (the plan's measured size, `doc/plan.rst`, Units) | 42,487 placed; 46,442 at sign-off (788,778 um2) | 46,600 at sign-off (790,868 um2): 224 added, 66 removed, 2 resized, 2 moved, 907 nets rerouted (goals 260, 67, 10, 10, 1,150) | 42,257 placed, 760,622 um2 (trial T2) | same database |
-| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles | 168 and 1,344 cycles | 168 and 1,344 cycles (bench on commit ec1b20e; pinned by `model/check_cycles.py`) | same |
-| bit-exact against the model | 9 bench runs; mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches | 10 bench runs (with `+test=saturation`); mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches; equivalence 5,502 of 5,502 registers against the patched synthesis | 10 bench runs; mutants 29 of 30 and 19 of 20 (commit ec1b20e) | same RTL |
-| DRC, LVS, antenna, slew, capacitance | clean; worst capacitance 266.8 of 300 fF | clean; worst capacitance 266.8 of 300 fF; LVS 124,772 instances, 46,807 nets | not run | not run |
-| power at the workload | 40.09 mW | 40.24 mW | not run | not run |
-| register file report | `runs/register_file.rst`: 21.6% of standard-cell area, worst port +0.206 ns | `runs/register_file_1_1.rst` | not run | not run |
-| hand-off views | GDS 69.0 MB, LEF 83 kB, netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes | GDS 69.5 MB, LEF 83 kB (byte-identical to release 1.0's), netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes (66 comparisons within 20 ps) | not written | not written |
-| record | `runs/signoff.csv`, rows `kenmare_kf` | `runs/signoff.csv`, rows `kenmare_kf-saturation` | none yet | none yet |
+| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um | unchanged (frozen pins, pin order and outline pass) | release 1.0's die and core (`CORE_SIZE`); 54.0% starting utilization as `make check-floorplan` counts it (54.7% as the floorplan stage counts it, with the synthesis buffers) | same database |
+| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (37.79%, 4.99 m); the ECO rounds' touched nets overflowed on 2 tiles in round 4_2_eco, routed clean | the patch's 382 touched nets routed with no overflow | global route overflow 0 (36.97%, 4.95 m); no overflow on the touched nets of the ECO rounds | same database |
+| detailed route to zero violations | 0 after iteration 42 (run P17's record gives 37) and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off | 0 after iteration 4 and after each ECO round; 3.93 m of wire, 407,803 vias at sign-off | same database |
+| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | `func` +0.206 / +1.579 / +1.961 ns (slow / typical / fast), `shift` +12.186 / +15.270 / +17.041 ns; worst path into `u_register_file/entry[277]` | `func` +0.057 / +1.578 / +1.960 ns, `shift` +12.120 / +15.232 / +17.020 ns; worst path `u_sample_port.operand_value[24]` into the new `drive_hold_saturated_i` | `func` +0.602 / +1.553 / +1.945 ns, `shift` +12.534 / +15.509 / +17.119 ns | at 7.692 ns: `func` +0.153 / +1.312 / +1.704 ns, `shift` +12.534 / +15.509 / +17.119 ns; worst path in lane 1's multiplier |
+| hold at every corner | +0.147 / +0.074 / +0.021 ns in `func` and `shift` | +0.117 / +0.058 / +0.012 ns in `func` and `shift` | +0.189 / +0.114 / +0.027 ns in `func` and `shift` | same |
+| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | lead 1.867 / 0.760 ns, `aclk` minus `clk` +0.266 / +0.163 ns | lead 1.882 / 0.765 ns, `aclk` minus `clk` +0.254 / +0.159 ns | lead 2.070 / 0.843 ns, `aclk` minus `clk` +0.088 / +0.075 ns (`make check-sram-clock` on the final database with sign-off's extraction) | same tree |
+| clock slew at most 150 ps, port skew at most 0.5 ns, fanout 8 | clock slew 118.61 ps; port skew 0.255 ns (`clk`), 0.012 ns (`aclk`) | clock slew 118.61 ps; port skew 0.254 ns (`clk`), 0.012 ns (`aclk`) | clock slew 119.11 ps; port skew 0.214 ns (`clk`), 0.010 ns (`aclk`) | same tree |
+| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | 5,502 scan flops, the 11 new flops stitched into the `clk` chains; shifted through every chain | 6,268 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | same database |
+| static IR drop 3% per rail | 0.16% VDD, 0.31% VSS | 0.16% VDD, 0.31% VSS | 0.20% at the 120 MHz workload | 0.22% at the 130 MHz workload |
+| placed cells within the ceiling of 64,000 (the plan's measured size, `doc/plan.rst`, Units) | 42,487 placed; 46,442 at sign-off (788,778 um2) | 46,600 at sign-off (790,868 um2): 224 added, 66 removed, 2 resized, 2 moved, 907 nets rerouted (goals 260, 67, 10, 10, 1,150) | 46,467 at sign-off (832,073 um2) | same database |
+| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles | 168 and 1,344 cycles | 168 and 1,344 cycles (pinned by `model/check_cycles.py`) | same |
+| bit-exact against the model | 9 bench runs; mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches | 10 bench runs (with `+test=saturation`); mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches; equivalence 5,502 of 5,502 registers against the patched synthesis | 10 bench runs; mutants 29 of 30 and 19 of 20 (survivors 9 and 102); equivalence and RTL checks pass | same |
+| DRC, LVS, antenna, slew, capacitance | clean; worst capacitance 266.8 of 300 fF | clean; worst capacitance 266.8 of 300 fF; LVS 124,772 instances, 46,807 nets | clean; LVS and antenna pass | same database |
+| power at the workload | 40.09 mW | 40.24 mW | 47.74 mW | 51.72 mW |
+| register file report | `runs/register_file.rst`: 21.6% of standard-cell area, worst port +0.206 ns | `runs/register_file_1_1.rst` | `runs/register_file_2_0_120.rst`: worst port +0.849 ns | `runs/register_file_2_0.rst`: 18.7% of standard-cell area, worst port +0.208 ns |
+| hand-off views | GDS 69.0 MB, LEF 83 kB, netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes | GDS 69.5 MB, LEF 83 kB (byte-identical to release 1.0's), netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes (66 comparisons within 20 ps) | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and corner (`kenmare_kf.*.sdc`); `make check-views` passes (66 comparisons within 20 ps) | the same views with `kenmare_kf_130.*.sdc` |
+| record | `runs/signoff.csv`, rows `kenmare_kf` | `runs/signoff.csv`, rows `kenmare_kf-saturation` | `runs/signoff.csv`, rows `kenmare_kf` of run R2 | `runs/signoff.csv`, rows `kenmare_kf_130` |
 
 Open items and weaknesses:
 
@@ -97,26 +93,28 @@ Open items and weaknesses:
   cycles for one, two and three lanes (`python3 model/schedule.py`). The update is bound by its
   dependency chain, and interleaving two cavities would need more than the 32 register file
   entries that the specification fixes. This is the row `lane_scaling` of `signoff/pending`.
-- Release 2.0 is not signed off. Trial T4 passes setup and hold on the flow's own extraction after
-  its ECO rounds, but its finish stage and sign-off did not complete, and trial T5's host access
-  change was judged at the clock tree only (`runs/t_grade_trials.rst`). At global route the lanes
-  and the reciprocal were still the failing classes (T4: 36 endpoints at -0.420 ns and 21 at -0.315
-  ns); the extraction and the ECO rounds closed them on T4.
+- Release 2.0's margins: setup +0.153 ns at 130 MHz on lane 1's multiplier (slow corner) and
+  +0.602 ns at 120 MHz; hold +0.027 ns at the fast corner, inside the control registers. The
+  clock tree of run R2 came out 0.4 ns longer than trial T4's at the slow corner before its root
+  delays, and the grade's margins move with each placement (the lanes' M2 stage by up to 0.5 ns).
+- The scan enable and reset nets are still distributed by the resizer (1,124 and 361 repair
+  buffers in run R2), not by designed trees; the register copies halved the select nets' repair
+  buffers (2,159 to 1,085, `make repair-nets`).
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
   the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Whether detailed routing
-  repeats at 12 threads is open.
+  repeats at 12 threads was not run, so it is open.
 - Release 2.0's starting utilization is 54.8% in release 1.0's core as synthesized (54.0% as the
   floorplan check counts it, within its 2 points), against the 53% of the specification's outline,
   because the select copies add 766 flops (design review case G10). The floorplan check now counts
   the floorplan's per-pin tie cells apart, since placement shares them: with them it read 55.8%
   and failed in CI on commit f74777f.
 - The global route stage keeps the resizer's rebuffer chains, because removing them crashed the
-  router at 130 MHz; the ECO round still removes them on the routed database, untried at 130 MHz.
-- Margins of release 1.1: setup +0.057 ns at the slow corner, on the saturation flag of the patch,
-  and hold +0.012 ns at the fast corner. Release 2.0 takes the flag from the operand bits (design
-  review case 30, proven by `tests/formal/converter`) and gives the west capture registers 0.1 ns
-  of hold margin in the flow.
+  router at 130 MHz; the ECO rounds remove them on the routed database (68 and 8 in run R2).
+- Release 1.1's margins were +0.057 ns setup and +0.012 ns hold. Release 2.0 takes the saturation
+  flag from the operand bits (design review case 30, proven by `tests/formal/converter`) and gives
+  the west capture registers 0.1 ns of hold margin in the flow; at sign-off their worst hold is
+  +0.19 ns at the fast corner, read at 130 MHz (`runs/r2_release_2_0.rst`).
 - Release 1.1's ECO chose its changed registers on random patterns, with sign-off's equivalence
   check as the proof (design review, case 24), and its cell classes count the patch's copied cells
   as repair.
