@@ -287,4 +287,5 @@ Not checked
 - Detailed routing was not run twice, so its repeatability on release 2.0 is not shown.
 - The hold figures at the west edge were read at 130 MHz only, with a script that is not
   committed.
-- The ``--release`` runs of both configurations are recorded in ``runs/release_2_0.rst``.
+- The ``--release`` runs of both configurations (SIGNOFF PASS, 31 checks each) are in
+  ``runs/release_2_0.rst``.

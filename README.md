@@ -22,7 +22,8 @@ clone at commit 8c78ad2, with the locked files beside it and an empty build fold
 make and not changed during the run (`runs/r2_release_2_0.rst`). It built release 2.0 from the RTL
 to GDS in 212 minutes and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
 checks passed each, and every own check and `make check-views` passed. `signoff run --release` on
-run R2's database is recorded in `runs/release_2_0.rst`. The commits after 8c78ad2 change only the
+run R2's database read SIGNOFF PASS for both configurations, 31 checks each, with both planted
+faults caught (`runs/release_2_0.rst`). The commits after 8c78ad2 change only the
 records, the README, the documents and the script of `make repair-nets`.
 
 Releases 1.0 (commit 20e3ac1, tag v1.0) and 1.1 (commit 98aa9e3, tag v1.1) were signed off by run
