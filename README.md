@@ -16,7 +16,7 @@ of the same block, and one layout is signed off at both frequencies.
 their channels and the pin groups on the die edge. Supply straps and wires are not drawn. Release
 1.1's picture is `runs/layout_1_1.png` and release 1.0's `runs/layout.png`, both from run P19.*
 
-**Signed off: release 2.0** (commit 8c78ad2), at 130 MHz as `kenmare_kf_130` and at 120 MHz as
+**Signed off: release 2.0** (commit 8c78ad2, tag v2.0), at 130 MHz as `kenmare_kf_130` and at 120 MHz as
 `kenmare_kf`, on one final database. Run R2 is `make signoff SIGNOFF_FLAGS=--record` on a clean
 clone at commit 8c78ad2, with the locked files beside it and an empty build folder, run whole under
 make and not changed during the run (`runs/r2_release_2_0.rst`). It built release 2.0 from the RTL
