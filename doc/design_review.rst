@@ -478,3 +478,150 @@ the hold of the new flops, the four-state reset, the mode changes and the ties.
        worst ``rf_*`` input endpoint holds by +0.19 ns (release 1.1: +0.012 ns).
      - Run R2 (``runs/r2_release_2_0.rst``, Hold at the west edge); sign-off hold at the fast
        corner (+0.027 ns, inside the control registers).
+
+Release 2.1 power recovery review
+=================================
+
+The plan of release 2.1 (the design plan, Power recovery and spare cells) was reviewed twice.
+Cases P1 to P5 were found in its first draft, against the budgets, by a reader with the
+requirements, the plan and the released records and RTL. Cases P6 to P17 were found by one fresh
+pass over the plan after the power of run R2 had been measured (``runs/r2_power.rst``) and
+before the RTL changes landed. That reviewer had only the requirements, the plan, the power record,
+release 2.0's RTL, flow and constraints, and also counted the flops of each register with a
+synthesis of the RTL and decoded the two-lane schedule ROM for the duty of each unit. It found
+sound the power arithmetic and the targets (44.39 and 48.10 mW, 3.34 and 3.62 mW to find), the
+closed fractions measured from the ROM (lanes 41%, read ports about 51%, SRAM capture about 95%,
+reciprocal 88%), the cost of a gate against its saving, scan shift through gates with ``SCE`` on
+``scan_en``, asynchronous resets through closed gates, the SRAM capture enables for schedule,
+host and dump reads, the configuration registers gated on their own write strobe, the enable and
+recovery timing, and spare groups in the channels' fences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A 53.0% starting utilization or a 4% area cut needs about 470 of the 766 select copies
+       gone, which fails the register file ports at 130 MHz (run G1: -0.430 and -0.440 ns).
+     - high
+     - No utilization target. Area at most run R2's 832,073 um2 with the spares and gates.
+     - Sign-off's ``cell_area_um2`` goal; cell classes before and after.
+   * - P2
+     - The named sources give at most about 3.6 mW at 120 MHz, short of a 10% cut, and the first
+       targets disagreed between grades.
+     - high
+     - Targets 93% of run R2's at one energy per cycle, and a measured third source.
+     - ``runs/r2_power.rst``; sign-off's ``power_mw`` goals at both grades.
+   * - P3
+     - Spare scan flops in no chain stop the scan shift script and the floorplan check.
+     - medium
+     - Spare flops stitched into the chains with their data inputs tied.
+     - Scan shift simulation and floorplan check on the placed database.
+   * - P4
+     - Too few spares a group, none by the channels' registers, and no antenna diodes for a change
+       that cannot add them.
+     - medium
+     - At least 320 spares in at least 40 groups of eight or more, each with a tie and a diode,
+       denser in the west and south-west, with groups for the channels' registers.
+     - ``make check-spares``, seen to fail once.
+   * - P5
+     - A latch clock gate takes its enable up to the rising edge, so the half-period budget of
+       the first draft was wrong.
+     - low
+     - The enable budget is one period less the arrival difference, the setup and the uncertainty.
+     - Sign-off timing of the gate enables at both grades.
+   * - P6
+     - The reciprocal gated on ``busy`` misses its start cycle: the operand and destination load
+       with the gate closed, ``step[0]`` never loads and ``done`` sticks high.
+     - high
+     - ``step``, ``busy``, ``done`` and ``fault`` stay ungated; the operand and destination load
+       on the start cycle; only the datapath and the result are gated on ``busy``.
+     - The reciprocal's unit bench with starts 11 cycles apart; the top's load-source assertion;
+       the bench's ``numeric`` and ``workload`` runs; ``make test-equivalence``.
+   * - P7
+     - ``lane_result_write_select`` gated after its operation keeps its one-hot, so an entry is
+       written again in every cycle, and a stale select can win a later write. Enabling stages on
+       ``stage_write`` drops the bypass-only partial sums.
+     - high
+     - ``stage_valid``, ``stage_write`` and ``result_write_select`` stay ungated, and every stage
+       is enabled on ``stage_valid``.
+     - The top's write-select assertion; ``make test-equivalence``; the bench's runs.
+   * - P8
+     - The read selects and addresses have no reset; gated, they keep their first value until the
+       port is first used, and the select assertion fails in the first cycle after reset. Port 4
+       has more consumers than the lanes, and the enable of step 0 comes from the slot's last word.
+     - high
+     - The gates are open through reset and outside the round, and port 4's use bit is made from
+       all of its consumers, which ``model/schedule.py --check`` checks.
+     - The bench's ``resets`` runs; the top's select assertion; ``make test-equivalence``.
+   * - P9
+     - Gates early in the tree split the clock paths of lane stages and of the read selects, and
+       the derates then cost up to 0.19 ns against +0.153 ns of margin at 130 MHz, which ideal
+       clocks at placement do not show.
+     - high
+     - Gates at the leaf level, one for eight or more flops beside them; stages joined without logic
+       share a gate; the lanes' late clock derived again; changes judged at the clock tree with
+       propagated clocks.
+     - The clock tree stage's setup by class at the slow corner; sign-off timing at both grades.
+   * - P10
+     - Hold at the fast corner on paths without logic between flops behind different gates, and
+       at the SRAM capture registers behind a new gate.
+     - medium
+     - Such stages share a gate; hold buffers are counted in the area.
+     - Hold at the clock tree stage; cell classes (hold, against run R2's 14,878 um2); sign-off
+       hold in both modes.
+   * - P11
+     - A fast designed reset tree fails removal at registers with a late clock, and with the
+       resizer kept off the tree nothing can repair it.
+     - medium
+     - Hold repair may add delay at the trees' roots, and the designed reset buffers are not sized
+       up.
+     - Removal and hold at the clock tree stage at the fast corner; sign-off timing in both modes.
+   * - P12
+     - The fanout limit of 8 sets a floor of about 900 scan-enable and 280 reset buffers, so the
+       first area sheet's saving was too large, and the spares and hold buffers were not in it.
+     - medium
+     - The area sheet is redone from run R2's buffer types, and the area is measured at the clock
+       tree stage and global route.
+     - ``make cell-classes`` at the clock tree stage and on the final database.
+   * - P13
+     - The group of registers with an enable held flops that cannot be gated (host fields that load
+       in every idle cycle, flops that follow the ``aclk`` side, counters, output port registers)
+       and counted the reciprocal's twice.
+     - medium
+     - The group is listed register by register, without port registers, idle-loading fields or
+       the reciprocal.
+     - Sign-off port budgets and skew; ``make power-estimate`` by group.
+   * - P14
+     - The savings left out the gates, the new enable flops and the spare flops on the clock.
+     - low
+     - Net savings less the gates' and enable flops' power; the spare flops' power counted.
+     - The power estimate at the clock tree stage; sign-off power at both grades.
+   * - P15
+     - Spares made after stitching are in no chain, the flow's tie sharing removes each group's own
+       tie cell, and later repair may resize the spare flops.
+     - medium
+     - Spares made before stitching; tie sharing and reset sizing skip them; every spare is
+       ``dont_touch``.
+     - ``make check-spares`` after the placement, clock tree, route, ECO and finish stages;
+       ``make check-scan-shift``.
+   * - P16
+     - 40 groups cannot place a group within 150 um of every register; every spare flop is on
+       ``clk``, while the AXI-Lite front end runs on ``aclk``.
+     - low
+     - The group count follows the distance rule (about 60 groups). The AXI-Lite side's change, if
+       one comes, uses a ``clk`` spare only through a new synchronizer, so ``aclk`` spares are
+       listed as a known gap.
+     - ``make check-spares`` (count, mix, distance).
+   * - P17
+     - The locked bench compares results with the model, so it misses a dropped load that shows
+       only at a slot or run start, or a held value equal to the new one.
+     - medium
+     - The locked bench runs against a wrapper holding release 2.0's RTL beside release 2.1's, and
+       any output difference in any cycle fails it.
+     - ``make test-equivalence`` (all ten bench runs), seen to fail once.

@@ -926,8 +926,8 @@ write ports               one-hot write selects registered a cycle ahead, enable
                           the write-through compare
 write-through bypass      one-hot load source in five copies of 7 or 6 data bits            0.36 ns
 read ports                each read select in five copies of 7, 7, 6, 6 and 6 data bits,    0.43 ns
-                          so no select net needs a buffer (the library's fanout limit is 8,
-                          and the next flop's scan input is one load)
+                          so no select net needs a buffer (the library's fanout limit is
+                          8, and the next flop's scan input is one load)
 sequencer                 the read-address and load fields of the ROM read from a second    0.41 ns
                           ROM on their own copy of the step counter and lookup condition
 lanes                     the product and result registers clocked late by two sink         0.38 ns
@@ -983,3 +983,169 @@ Release 1.1 ECO
 Release 1.1 was made as an all-layer functional ECO on release 1.0's final database, with its RTL,
 model and testbench changes as patches, and it is built from its own commit (98aa9e3). From
 release 2.0 on the change is part of the RTL, and the ECO stage and its scripts are removed.
+
+Power recovery and spare cells (release 2.1)
+============================================
+
+Release 2.1 is release 2.0 with less power at both grades and spare cells in the base layers for
+a metal-only ECO. The outline, the pins and their order, the memories, the function and every
+port-visible cycle stay those of release 2.0, and the slot (168), round (1,344), update (166) and
+drive step (165) stay pinned by ``model/check_cycles.py``.
+
+Targets
+-------
+
+Each target is a goal in the project's own sign-off configurations, beside the locked limits,
+except the spares, which ``make check-spares`` measures.
+
+======================================  ===================  ===================
+Target                                  ``kenmare_kf``       ``kenmare_kf_130``
+======================================  ===================  ===================
+power at the workload (``power_mw``)    at most 44.4 mW      at most 48.1 mW
+standard-cell area (``cell_area_um2``)  at most 832,073 um2  at most 832,073 um2
+setup slack, ``func``, slow             the limits'          at least +0.10 ns
+hold slack, fast, both modes            at least +0.02 ns    at least +0.02 ns
+spare cells                             320 in 40 groups     320 in 40 groups
+======================================  ===================  ===================
+
+The power targets are 93% of run R2's 47.74 and 51.72 mW. Both grades run the same workload of
+10,763 cycles, and their powers differ by the ratio of the periods (1.083), so one energy per
+cycle sets both. The area target is run R2's, so the gates, enable registers and spares are paid
+for by the designed scan-enable and reset trees and by the enable multiplexers that clock gating
+removes. No utilization target is set, because the select copies cannot come out without losing
+the register file's ports at 130 MHz (run G1).
+
+Where the power goes
+--------------------
+
+Run R2's power by unit and class is in ``runs/r2_power.rst``. The clock network draws 13.97 mW
+and the flops 21.33 mW at 120 MHz. Of the 6,268 flops, 2,725 sit behind the 63 clock gates and
+draw 1.01 mW, while the other 3,543 are clocked in every cycle and draw 20.32 mW. A flop whose
+data does not change still draws 4.5 to 5 uW in its clock pin, and its share of the tree adds 2
+to 3.6 uW, so a flop gated off in a cycle saves about 7 uW at 120 MHz. Clock gating of the
+groups that load in few cycles is therefore the main source, and the third source beside the
+lanes and the read selects is the SRAM capture registers and the registers with an enable.
+
+Changes
+-------
+
+A group's net saving at 120 MHz is its flops times 7 uW times the fraction of workload cycles in
+which its gate is closed, less about 2.7 uW for each closed gate and 8 uW for each new enable
+flop. Savings are 1.083 times as large at 130 MHz. The closed fractions below are read from the
+schedule ROM and the memory traffic of one slot; the RTL changes report the fractions that the
+workload measures.
+
+============================  =====  ===========================================  ======  ======
+Group                         Flops  Enable (a register, one cycle ahead)         Closed  mW
+============================  =====  ===========================================  ======  ======
+SRAM capture and read data    512    the SRAM's registered read strobe, delayed   95%     3.3
+lane stages                   about  the issue bit, registered from the ROM a     41%     2.5
+                              880    cycle ahead, and the stage valids after it
+read selects and addresses    825    a registered use bit per read port from the  50%     2.8
+                                     ROM one step ahead, open through reset and
+                                     outside the round
+registers with an enable      about  the registered write strobe of the           90%     1.5
+                              250    register, where it is known a cycle ahead
+reciprocal datapath           about  the registered start and busy bits           85%     0.9
+                              170
+============================  =====  ===========================================  ======  ======
+
+The sum, about 11 mW, is three times the 3.34 mW needed at 120 MHz, so the release reaches its
+targets with the first two groups and one more. Not every register of a unit is gated. The lanes'
+``stage_valid``, ``stage_write`` and ``result_write_select`` load in every cycle, since the
+register file's entry gates take their enables from them. The reciprocal's ``step``, ``busy``,
+``done`` and ``fault`` load in every cycle, and its operand and destination load on the start
+cycle itself. The fields of a host access that load in every idle cycle (trial T2), the flops that
+follow toggles from the ``aclk`` side, counters that count in every cycle, and every register that
+drives an output port stay ungated, since a gate would move a port register's clock off the mean
+arrival that its budget counts from.
+
+Every new gate is ``kf_clock_gate`` (``sg13g2_slgcp_1``) with ``SCE`` on ``scan_en``, as the
+present 63 are, so scan shift clocks every flop as before. Its enable comes straight from a
+register, and a gate drives at least eight flops. The latch holds the enable while the clock is
+high, so the enable has one period less the launch register's clock arrival after the gate's,
+the gate's setup and the 0.25 ns uncertainty, about 5 ns at 130 MHz for a gate early in the tree.
+A register with a synchronous reset or clear behind a gate has its gate open whenever the clear
+acts, and registers without a reset that must follow their source through reset (the read
+selects) have their gates open during reset.
+
+A gate splits the clock path of its flops from their neighbours' at the gate, and the on-chip
+variation derates then cost up to 0.19 ns on a path whose launch and capture flops sit behind
+different gates early in the tree, against 0.02 to 0.04 ns on one leaf net. Paths between lane
+stages and from the ROM into the read selects have less margin than that at 130 MHz. Gates are
+therefore placed at the leaf level, one gate for a cluster of eight or more flops beside them,
+and stages joined by paths without logic (the addend and sign carried beside the multiplier) share
+one gate, which also keeps their hold at the fast corner. The lanes' late clock on their product
+and result registers is derived again on the gated tree. Each change is judged at the clock tree
+stage, with propagated clocks, and at global route.
+
+Holding the operands and selects in idle cycles also stops the multiplier trees and the read
+multiplexers from toggling, which is not counted above. The tree builder's 385 dummy loads draw
+0.574 mW; they balance the tree and stay.
+
+Scan enable and reset trees
+---------------------------
+
+The scan enable reaches 6,331 pins through 1,126 repair buffers (8,303 um2, nearly all
+``sg13g2_buf_1``), and the two resets reach their reset pins through 361 repair buffers that
+the flow sizes up to ``sg13g2_buf_8`` (run R2). They are static in the workload, so a designed
+tree saves area, not power. The library's fanout limit of 8 sets the floor: the scan enable needs
+about 900 buffers in four levels and the resets about 280. After global placement the flow
+clusters each net's sinks by position into groups of at most eight, puts a buffer at each
+cluster's centre, builds the levels above in the same way, and keeps the resizer's
+``repair_design`` off these nets. The reset trees meet recovery with about 5 ns to spare, but a
+fast tree can fail removal at registers whose clock arrives late (gated and late-clocked
+registers), so hold repair may still add delay at the trees' roots, and the reset buffers are not
+sized up. The trees save about 1,800 um2 on the scan enable and about 5,000 um2 on the resets.
+
+Spare cells
+-----------
+
+The spares are placed after global placement and before the scan chains are stitched, in groups
+of at least eight cells. At least 42 groups are needed for a group within 150 um of every
+register (about 30 in the logic region and 3 along each channel), and about 60 are placed, at
+least 480 cells. Each group holds a tie cell, an antenna diode (a metal-only change cannot add
+one, and every routed change so far needed antenna repair) and the mix of release 1.1's ECO:
+inverters, two-input NAND and NOR, AND-OR and multiplexer cells, buffers and a scan flop. The
+groups are denser in the west and south-west, where the sample port and control registers took
+199 of release 1.1's 224 ECO cells. Inputs are tied to the group's own tie cell, outputs are
+open, and the instance names begin with ``spare_``. Every spare is ``dont_touch``, and the
+sharing of tie cells and the sizing of reset buffers leave them alone. The spare flops are
+clocked from ``clk``, left to the tree builder, have their reset tied inactive and are stitched
+into the scan chains with their data inputs tied, so that a change using one keeps full scan.
+``make check-spares`` counts the spares, their mix and groups, and the largest distance from a
+register to a group, after every stage that could remove one, and ``make cell-classes`` gives them
+a class of their own. The integration notes list every spare by name, cell and place.
+
+Area
+----
+
+==============================================  ===============
+Change                                          Area, um2
+==============================================  ===============
+designed scan-enable and reset trees            about -6,800
+enable multiplexers removed by clock gating     about -3,000
+new clock gates and enable registers            about +3,000
+spares (about 60 groups of 8 to 10 cells)       about +8,000
+hold buffers on the gated branches              not known
+==============================================  ===============
+
+The sheet does not close on these estimates alone, so the area is measured at the clock tree
+stage and at global route against run R2's classes, and the repair and sizing of the flow are the
+reserve.
+
+Verification
+------------
+
+The locked bench runs unchanged against a wrapper that holds release 2.0's RTL (tag v2.0) beside
+release 2.1's, drives both from the ports, and fails on any difference of their outputs in any
+cycle of ``clk`` or ``aclk`` (``make test-equivalence``). This finds a gate that drops a load
+even where the result checks of the bench would not. Each gate also has an assertion in the RTL
+that its register never drops a load that is read later.
+
+Judging the changes
+-------------------
+
+Each change is judged at the clock tree stage and at global route, with the workload's power
+estimated on that database (``make power-estimate``), and the block is routed only with timing
+nearly met. Sign-off measures the power on the final database at both grades.

@@ -287,9 +287,12 @@ if {[file exists $stamp]} {
 } else {
     set stage_hash "none"
 }
+# Leave out runs/, where the sign-off run's record and these reports are written during the run
 if {[catch {exec git rev-parse --short HEAD} commit]} {
     set commit "unknown"
-} elseif {![catch {exec git status --porcelain --untracked-files=no} changes] && $changes ne ""} {
+} elseif {[catch {exec git status --porcelain --untracked-files=no -- . :!runs} changes]} {
+    append commit " (local changes unknown)"
+} elseif {$changes ne ""} {
     append commit " with local changes"
 }
 set written [clock format [file mtime $::env(ODB)] -format "%Y-%m-%d %H:%M" -gmt 1]

@@ -74,6 +74,25 @@ needs = ["build/layout/5_final.v", "build/layout/5_final.slow.spef", "build/layo
   "build/views/kenmare_kf.v", "build/views/kenmare_kf_slow.spef", "build/views/kenmare_kf_typ.spef",
   "build/views/kenmare_kf_fast.spef"]
 
+# Release 2.1 goals
+# Power 93% of release 2.0's (run R2) at one energy per cycle, and no more cell area, with the
+# spares and the new clock gates included
+[[goal]]
+figure = "power_mw"
+max = 44.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 832073
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.02
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.02
+
 # Power
 # Measure over the eight back-to-back rounds of the workload run, between the figures it prints.
 # The chip feeds the block where its TopMetal2 straps cross the TopMetal1 pins. Those straps are taken

@@ -74,6 +74,29 @@ needs = ["build/layout/5_final.v", "build/layout/5_final.slow.spef", "build/layo
   "build/views/kenmare_kf.v", "build/views/kenmare_kf_slow.spef", "build/views/kenmare_kf_typ.spef",
   "build/views/kenmare_kf_fast.spef"]
 
+# Release 2.1 goals
+# Power 93% of release 2.0's (run R2) at one energy per cycle, and no more cell area, with the
+# spares and the new clock gates included
+[[goal]]
+figure = "power_mw"
+max = 48.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 832073
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.02
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.02
+
 # Power
 # Measure over the eight back-to-back rounds of the workload run, between the figures it prints.
 # The bench runs clk at the first +period_ns it is given, which is otherwise the design's 8.333 ns, so the grade passes the workload
