@@ -186,6 +186,7 @@ module kenmare_kf #(
   logic [7:0]                   write_pointer;
   logic [7:0]                   record_count;
   logic                         discard_clear;
+  logic                         discard_clear_next;
   logic [15:0]                  discard_count;
 
   // Scan chains are stitched by the flow
@@ -284,6 +285,7 @@ module kenmare_kf #(
   ) u_lane [LANES-1:0] (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .issue_valid         (lane_issue),
     .select_a            (lane_select_a),
     .select_b            (lane_select_b),
@@ -307,6 +309,7 @@ module kenmare_kf #(
   kf_reciprocal u_reciprocal (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .start              (reciprocal_start),
     .operand            (shared_read_data),
     .destination        (reciprocal_destination),
@@ -322,6 +325,7 @@ module kenmare_kf #(
   ) u_sequencer (
     .clk                    (clk),
     .reset_n                (reset_n),
+    .scan_en                (scan_en),
     .run                    (run),
     .hold                   (hold),
     .round_period           (round_period),
@@ -478,24 +482,26 @@ module kenmare_kf #(
   );
 
   kf_resonance_port u_resonance_port (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .scan_en       (scan_en),
-    .push          (push),
-    .push_detune   (shared_read_data),
-    .push_cavity   (cavity),
-    .rc_valid      (rc_valid),
-    .rc_ready      (rc_ready),
-    .rc_detune     (rc_detune),
-    .rc_cavity     (rc_cavity),
-    .discard_clear (discard_clear),
-    .discard_count (discard_count)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .push               (push),
+    .push_detune        (shared_read_data),
+    .push_cavity        (cavity),
+    .rc_valid           (rc_valid),
+    .rc_ready           (rc_ready),
+    .rc_detune          (rc_detune),
+    .rc_cavity          (rc_cavity),
+    .discard_clear      (discard_clear),
+    .discard_clear_next (discard_clear_next),
+    .discard_count      (discard_count)
   );
 
   // Host access
   kf_axil_slave u_axil_slave (
     .aclk               (aclk),
     .reset_n            (aclk_reset_n),
+    .scan_en            (scan_en),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
     .s_axil_awaddr      (s_axil_awaddr),
@@ -528,6 +534,7 @@ module kenmare_kf #(
   kf_control_registers u_control_registers (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -569,6 +576,7 @@ module kenmare_kf #(
     .write_pointer      (write_pointer),
     .record_count       (record_count),
     .discard_clear      (discard_clear),
+    .discard_clear_next (discard_clear_next),
     .discard_count      (discard_count)
   );
 

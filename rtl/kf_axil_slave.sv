@@ -3,6 +3,7 @@
 module kf_axil_slave (
   input  logic        aclk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [15:0] s_axil_awaddr,
@@ -146,14 +147,49 @@ module kf_axil_slave (
   always_ff @(posedge aclk or negedge reset_n) begin
     if (!reset_n) begin
       s_axil_rvalid <= 1'b0;
+    end else if (response_taken && !request_write) begin
+      s_axil_rvalid <= 1'b1;
+    end else if (s_axil_rready) begin
+      s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  // Clock the read response only while a read waits for the clk side
+  logic read_waiting;
+  logic read_clk;
+
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_waiting <= 1'b0;
+    end else if (state == IDLE) begin
+      read_waiting <= start_read;
+    end else if (state == WAIT && response_arrived) begin
+      read_waiting <= 1'b0;
+    end
+  end
+
+  kf_clock_gate u_read_gate (
+    .clk       (aclk),
+    .enable    (read_waiting),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge reset_n) begin
+    if (!reset_n) begin
       s_axil_rresp <= 2'b00;
       s_axil_rdata <= '0;
     end else if (response_taken && !request_write) begin
-      s_axil_rvalid <= 1'b1;
       s_axil_rresp <= {response_error, 1'b0};
       s_axil_rdata <= response_read_data;
-    end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  // Check that the read gate is open for the whole wait of a read
+  always_ff @(posedge aclk) begin
+    if (reset_n) begin
+      assert (read_waiting == (state == WAIT && !request_write))
+        else $error("read response gate out of step with the read in progress");
     end
   end
 

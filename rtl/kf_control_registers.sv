@@ -3,6 +3,7 @@
 module kf_control_registers (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        request_toggle,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -44,6 +45,7 @@ module kf_control_registers (
   input  logic [7:0]  write_pointer,
   input  logic [7:0]  record_count,
   output logic        discard_clear,
+  output logic        discard_clear_next,
   input  logic [15:0] discard_count
 );
 
@@ -185,30 +187,70 @@ module kf_control_registers (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       run <= 1'b0;
+    end else if (register_write && access_register[CONTROL]) begin
+      run <= written_word[CONTROL][0];
+    end
+  end
+
+  // Decode each register write in the cycle of acceptance, for the clock gates
+  logic [REGISTERS-1:0] register_load;
+  logic [BIN_SCALE:HOLD] register_clk;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      register_load <= '0;
+    end else begin
+      register_load <= (accept && request_write) ? register_decode : '0;
+    end
+  end
+
+  for (genvar index = HOLD; index <= BIN_SCALE; index++) begin : gen_register_gate
+    kf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (register_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (register_clk[index])
+    );
+  end
+
+  // Load the settings through their gates
+  always_ff @(posedge register_clk[HOLD] or negedge reset_n) begin
+    if (!reset_n) begin
       hold <= 8'hFF;
+    end else begin
+      hold <= written_word[HOLD][7:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[ROUND_PERIOD] or negedge reset_n) begin
+    if (!reset_n) begin
       round_period <= '0;
+    end else begin
+      round_period <= written_word[ROUND_PERIOD][15:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[SAMPLE_T] or negedge reset_n) begin
+    if (!reset_n) begin
       sample_t <= '0;
+    end else begin
+      sample_t <= written_word[SAMPLE_T];
+    end
+  end
+
+  always_ff @(posedge register_clk[BIN_BASE] or negedge reset_n) begin
+    if (!reset_n) begin
       bin_base <= '0;
+    end else begin
+      bin_base <= written_word[BIN_BASE];
+    end
+  end
+
+  always_ff @(posedge register_clk[BIN_SCALE] or negedge reset_n) begin
+    if (!reset_n) begin
       bin_scale <= '0;
-    end else if (register_write) begin
-      if (access_register[CONTROL]) begin
-        run <= written_word[CONTROL][0];
-      end
-      if (access_register[HOLD]) begin
-        hold <= written_word[HOLD][7:0];
-      end
-      if (access_register[ROUND_PERIOD]) begin
-        round_period <= written_word[ROUND_PERIOD][15:0];
-      end
-      if (access_register[SAMPLE_T]) begin
-        sample_t <= written_word[SAMPLE_T];
-      end
-      if (access_register[BIN_BASE]) begin
-        bin_base <= written_word[BIN_BASE];
-      end
-      if (access_register[BIN_SCALE]) begin
-        bin_scale <= written_word[BIN_SCALE];
-      end
+    end else begin
+      bin_scale <= written_word[BIN_SCALE];
     end
   end
 
@@ -245,6 +287,8 @@ module kf_control_registers (
   end
 
   // Send command pulses
+  assign discard_clear_next = register_write & access_register[RC_DISCARDS] & (access_strobe != 4'd0);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       freeze_request <= 1'b0;
@@ -255,7 +299,7 @@ module kf_control_registers (
       freeze_request <= register_write & access_register[HISTORY_CONTROL] & access_strobe[0] & access_data[0];
       dump_request <= register_write & access_register[HISTORY_CONTROL] & access_strobe[0] & access_data[1];
       rearm_request <= register_write & access_register[HISTORY_CONTROL] & access_strobe[0] & access_data[2];
-      discard_clear <= register_write & access_register[RC_DISCARDS] & (access_strobe != 4'd0);
+      discard_clear <= discard_clear_next;
     end
   end
 
@@ -326,21 +370,59 @@ module kf_control_registers (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       response_toggle <= request_toggle;
-      response_error <= 1'b1;
-      response_read_data <= '0;
     end else if (respond && drop) begin
       response_toggle <= request_toggle;
-    end else if (respond && execute) begin
-      response_toggle <= request_seen;
-      response_error <= access_memory | register_error;
-      response_read_data <= (access_memory | register_error) ? 32'd0 : register_data;
     end else if (respond) begin
       response_toggle <= request_seen;
-      response_error <= host_error;
-      response_read_data <= host_error ? 32'd0 : host_read_data;
     end else if (aclk_reset) begin
       // Hold the aclk side in its settle state until a forwarded access has finished
       response_toggle <= busy ? ~request_toggle : request_toggle;
+    end
+  end
+
+  // Clock the response word only while a request is in progress
+  // The enable follows busy a cycle ahead. It is set during reset, because the word's reset is
+  // synchronous and must reach it on every reset edge.
+  logic response_load;
+  logic response_clk;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      response_load <= 1'b1;
+    end else begin
+      response_load <= accept | (busy & ~respond);
+    end
+  end
+
+  kf_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_load),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!reset_n) begin
+      response_error <= 1'b1;
+      response_read_data <= '0;
+    end else if (respond && !drop) begin
+      if (execute) begin
+        response_error <= access_memory | register_error;
+        response_read_data <= (access_memory | register_error) ? 32'd0 : register_data;
+      end else begin
+        response_error <= host_error;
+        response_read_data <= host_error ? 32'd0 : host_read_data;
+      end
+    end
+  end
+
+  // Check that every write and response finds its gate open
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (register_load == (register_write ? access_register : '0))
+        else $error("register write gates out of step with the executed write");
+      assert (response_load || !respond)
+        else $error("response gated off while a response was returned");
     end
   end
 

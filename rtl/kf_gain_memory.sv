@@ -78,18 +78,82 @@ module kf_gain_memory (
     .read_data  (sram_read_data_q)
   );
 
-  // Capture at the macro pins, then carry across the block
+  // Clock the read stages only behind a read
+  // Both macros read together and their outputs change only at the edge that ends a read cycle,
+  // so each stage loads in the cycle after the one ahead of it. Both enables are set during
+  // reset, so that the first edges after it load the stages from the macros as a free clock would.
+  logic       capture_load;
+  logic       read_data_load;
+  logic [1:0] capture_clk;
+  logic [1:0] read_data_clk;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      capture_load <= 1'b1;
+      read_data_load <= 1'b1;
+    end else begin
+      capture_load <= sram_read;
+      read_data_load <= capture_load;
+    end
+  end
+
+  // Gate the I and Q halves apart, one gate beside each macro
+  for (genvar half = 0; half < 2; half++) begin : gen_read_gate
+    kf_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (capture_load),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk[half])
+    );
+
+    kf_clock_gate u_read_data_gate (
+      .clk       (clk),
+      .enable    (read_data_load),
+      .scan_en   (scan_en),
+      .gated_clk (read_data_clk[half])
+    );
+  end
+
+  // Capture at the macro pins, then carry across the block
+  always_ff @(posedge capture_clk[0] or negedge reset_n) begin
+    if (!reset_n) begin
       capture_i <= '0;
-      capture_q <= '0;
-      read_data_i <= '0;
-      read_data_q <= '0;
     end else begin
       capture_i <= sram_read_data_i;
+    end
+  end
+
+  always_ff @(posedge capture_clk[1] or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_q <= '0;
+    end else begin
       capture_q <= sram_read_data_q;
+    end
+  end
+
+  always_ff @(posedge read_data_clk[0] or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data_i <= '0;
+    end else begin
       read_data_i <= capture_i;
+    end
+  end
+
+  always_ff @(posedge read_data_clk[1] or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data_q <= '0;
+    end else begin
       read_data_q <= capture_q;
+    end
+  end
+
+  // Check that a closed gate never holds back a change
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (capture_load || (capture_i === sram_read_data_i && capture_q === sram_read_data_q))
+        else $error("gain capture gated off while a macro output changed");
+      assert (read_data_load || (read_data_i === capture_i && read_data_q === capture_q))
+        else $error("gain read data gated off while the capture changed");
     end
   end
 

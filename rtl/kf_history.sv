@@ -212,11 +212,39 @@ module kf_history (
   end
 
   // Capture at the macro pins, then carry across
+  // The macros' output changes only at the edge that ends a read cycle, so the capture loads in
+  // the cycle after it. Its enable is set during reset, so that the capture, which has no reset,
+  // follows the macros there as a free clock would.
   logic [127:0] read_capture;
   logic [127:0] transport;
+  logic         capture_load;
+  logic         capture_clock;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_load <= 1'b1;
+    end else begin
+      capture_load <= sram_read;
+    end
+  end
+
+  kf_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     read_capture <= sram_read_data;
+  end
+
+  // Check that a closed gate never holds back a change
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (capture_load || read_capture === sram_read_data)
+        else $error("history capture gated off while the macro output changed");
+    end
   end
 
   logic transport_clock;

@@ -3,6 +3,7 @@
 module kf_reciprocal (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] operand,
   input  logic [4:0]  destination,
@@ -93,25 +94,74 @@ module kf_reciprocal (
     .carry(partial_carry)
   );
 
+  // Clock the product pair, X * Y and the estimate only in the steps that use them
+  // Each enable is registered a cycle ahead from the step that precedes its own: the pair in
+  // steps 1, 3, 5 and 7, X * Y in steps 2 and 6, and the estimate in steps 0, 4 and 8. Outside
+  // those steps the registers hold values that no later step reads.
+  logic       product_load;
+  logic       xy_load;
+  logic       estimate_load;
+  logic [1:0] product_clk;
+  logic       xy_clk;
+  logic       estimate_clk;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      product_load <= 1'b0;
+      xy_load <= 1'b0;
+      estimate_load <= 1'b0;
+    end else begin
+      product_load <= step[0] | step[2] | step[4] | step[6];
+      xy_load <= step[1] | step[5];
+      estimate_load <= accept | step[3] | step[7];
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : gen_product_gate
+    kf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (product_load),
+      .scan_en   (scan_en),
+      .gated_clk (product_clk[part])
+    );
+  end
+
+  kf_clock_gate u_xy_gate (
+    .clk       (clk),
+    .enable    (xy_load),
+    .scan_en   (scan_en),
+    .gated_clk (xy_clk)
+  );
+
+  kf_clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (estimate_load),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_clk)
+  );
+
   logic [62:0] product_sum;
   logic [62:0] product_carry;
   logic [62:0] full;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk[0]) begin
     product_sum <= partial_sum;
+  end
+
+  always_ff @(posedge product_clk[1]) begin
     product_carry <= partial_carry;
   end
 
   assign full = product_sum + product_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge xy_clk) begin
     xy_product <= full[62:31];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (step[0]) begin
       estimate <= {seed_table[operand_held[22:17]], 15'd0};
-    end else if (step[4] || step[8]) begin
+    end else begin
       estimate <= full[61:31];
     end
   end
@@ -138,10 +188,18 @@ module kf_reciprocal (
   assign flush = round_carry ? operand_held[30:23] >= 8'd254 : operand_held[30:23] >= 8'd253;
   assign packed_result = (invalid || flush) ? 32'd0 : {1'b0, exponent[7:0], rounded[22:0]};
 
-  always_ff @(posedge clk) begin
-    if (step[9]) begin
-      result <= packed_result;
-    end
+  // Clock the result only in the last step
+  logic result_clk;
+
+  kf_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (step[9]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= packed_result;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -151,6 +209,18 @@ module kf_reciprocal (
     end else begin
       done <= step[9];
       fault <= step[9] & invalid;
+    end
+  end
+
+  // Check that each gate opens exactly in the steps that load its registers
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (product_load == (step[1] | step[3] | step[5] | step[7]))
+        else $error("reciprocal product gate out of step");
+      assert (xy_load == (step[2] | step[6]))
+        else $error("reciprocal X * Y gate out of step");
+      assert (estimate_load == (step[0] | step[4] | step[8]))
+        else $error("reciprocal estimate gate out of step");
     end
   end
 

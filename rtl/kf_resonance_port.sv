@@ -12,6 +12,7 @@ module kf_resonance_port (
   output logic [31:0] rc_detune,
   output logic [2:0]  rc_cavity,
   input  logic        discard_clear,
+  input  logic        discard_clear_next,
   output logic [15:0] discard_count
 );
 
@@ -100,14 +101,47 @@ module kf_resonance_port (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       discarded <= 1'b0;
-      discard_count <= '0;
     end else begin
       discarded <= discard;
+    end
+  end
+
+  // Clock the count only in the cycles of a discard or a clear
+  logic count_load;
+  logic count_clock;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count_load <= 1'b0;
+    end else begin
+      count_load <= discard | discard_clear_next;
+    end
+  end
+
+  kf_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      discard_count <= '0;
+    end else begin
       if (discard_clear) begin
         discard_count <= {15'd0, discarded};
       end else if (discarded && discard_count != 16'hFFFF) begin
         discard_count <= discard_count + 16'd1;
       end
+    end
+  end
+
+  // Check that the count's gate opens for every discard and clear
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (count_load == (discarded | discard_clear))
+        else $error("discard count gate out of step with its discard and clear");
     end
   end
 

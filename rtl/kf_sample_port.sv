@@ -177,25 +177,50 @@ module kf_sample_port (
     .saturated (converted_saturated)
   );
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Clock each drive component only when it loads
+  logic drive_clk_i;
+  logic drive_clk_q;
+
+  kf_clock_gate u_drive_gate_i (
+    .clk       (clk),
+    .enable    (operand_drive_i),
+    .scan_en   (scan_en),
+    .gated_clk (drive_clk_i)
+  );
+
+  kf_clock_gate u_drive_gate_q (
+    .clk       (clk),
+    .enable    (operand_drive_q),
+    .scan_en   (scan_en),
+    .gated_clk (drive_clk_q)
+  );
+
+  always_ff @(posedge drive_clk_i or negedge reset_n) begin
     if (!reset_n) begin
       drive_hold_i <= '0;
-      drive_hold_q <= '0;
       drive_hold_saturated_i <= 1'b0;
-      drive_hold_saturated_q <= 1'b0;
-      gain_bin <= '0;
     end else begin
-      if (operand_drive_i) begin
-        drive_hold_i <= converted_value;
-        drive_hold_saturated_i <= converted_saturated;
-      end
-      if (operand_drive_q) begin
-        drive_hold_q <= converted_value;
-        drive_hold_saturated_q <= converted_saturated;
-      end
-      if (operand_bin) begin
-        gain_bin <= converted_value[6:0];
-      end
+      drive_hold_i <= converted_value;
+      drive_hold_saturated_i <= converted_saturated;
+    end
+  end
+
+  always_ff @(posedge drive_clk_q or negedge reset_n) begin
+    if (!reset_n) begin
+      drive_hold_q <= '0;
+      drive_hold_saturated_q <= 1'b0;
+    end else begin
+      drive_hold_q <= converted_value;
+      drive_hold_saturated_q <= converted_saturated;
+    end
+  end
+
+  // Keep the gain bin's seven flops on the free clock, too few for a gate
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      gain_bin <= '0;
+    end else if (operand_bin) begin
+      gain_bin <= converted_value[6:0];
     end
   end
 

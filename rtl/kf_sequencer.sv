@@ -5,6 +5,7 @@ module kf_sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  run,
   input  logic [7:0]            hold,
@@ -95,6 +96,7 @@ module kf_sequencer #(
   localparam logic [2:0] LAST_CAVITY = 3'd7;
 
   localparam int SELECT_COPIES = 5;
+  localparam int READ_PORTS = 2 * LANES + 1;
 
   logic [1:0]            phase;
   logic [9:0]            slot_cycle;
@@ -119,6 +121,15 @@ module kf_sequencer #(
   logic [2:0]            next_load_source;
   logic [3:0]            next_load_source_select;
   logic [2*LANES:0][4:0] next_read_address;
+  logic                  slot_start;
+  logic [2*LANES:0]      next_read_use;
+  logic [2*LANES:0]      read_use;
+  logic                  count_enable;
+  logic                  response_enable;
+  logic                  host_clk;
+  logic                  response_clk;
+  logic                  update_clk;
+  logic                  round_clk;
 
   logic                  host_take;
   logic                  host_busy;
@@ -138,9 +149,10 @@ module kf_sequencer #(
   kf_schedule_rom #(
     .LANES (LANES)
   ) u_schedule_rom (
-    .step      (slot_cycle),
-    .word      (rom_word),
-    .last_step (last_step)
+    .step          (slot_cycle),
+    .word          (rom_word),
+    .last_step     (last_step),
+    .next_read_use (next_read_use)
   );
 
   // Look up the read addresses and the load fields in a second copy of the ROM
@@ -148,9 +160,10 @@ module kf_sequencer #(
   kf_schedule_rom #(
     .LANES (LANES)
   ) u_read_rom (
-    .step      (read_cycle),
-    .word      (read_rom_word),
-    .last_step ()
+    .step          (read_cycle),
+    .word          (read_rom_word),
+    .last_step     (),
+    .next_read_use ()
   );
 
   // The last step executes in host_cycle. The host request is decided in that cycle and reaches
@@ -259,6 +272,21 @@ module kf_sequencer #(
     end
   end
 
+  // Register the lane issues and the record commit beside the word
+  // They enable clock gates in the lanes and on the update count, so they must come straight from
+  // flops. Each equals step_active and its bit of step_word.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lane_issue <= '0;
+      record_commit <= 1'b0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_issue[k] <= lookup_active && rom_word[32 * k];
+      end
+      record_commit <= lookup_active && rom_word[SHARED + 44];
+    end
+  end
+
   always_ff @(posedge clk) begin
     step_word <= rom_word;
   end
@@ -310,20 +338,53 @@ module kf_sequencer #(
 
   assign next_read_address[2 * LANES] = read_rom_word[SHARED +: 5];
 
-  // Like step_word, the read addresses and their selects load every cycle and have no reset, so the
-  // selects match read_address from the first clk edge of a reset on. With a reset, the selects'
-  // recovery checks were the worst at global route (-0.35 ns at the slow corner).
-  always_ff @(posedge clk) begin
-    read_address <= next_read_address;
+  // Find the cycles in which the next step is the first of a slot
+  always_comb begin
+    case (phase)
+      PHASE_IDLE: slot_start = run;
+      PHASE_ROUND: slot_start = slot_end && run && (cavity != LAST_CAVITY || period_elapsed);
+      default: slot_start = run && period_elapsed;
+    endcase
   end
 
-  // Copy each read select five times, for 7, 7, 6, 6 and 6 data bits
-  // A select bit then drives at most 7 mux inputs and the next flop's scan input, within the
-  // cells' fanout limit of 8, instead of 32 through two levels of buffers. keep stops synthesis
-  // from merging the copies.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int r = 0; r <= 2 * LANES; r++) begin
+  // Flag the read ports of the step after the one looked up
+  // The ROM flags the ports of the following step, so a port's flag is high in the cycle in which
+  // its selects load for a step that reads it. Every flag is set ahead of a slot's first step
+  // and in reset, so that the selects load in reset and match read_address from then on.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_use <= '1;
+    end else if (phase == PHASE_ROUND && !slot_end) begin
+      read_use <= next_read_use;
+    end else begin
+      read_use <= {READ_PORTS{slot_start}};
+    end
+  end
+
+  // Load each read port's address and selects only ahead of a step that reads the port
+  // The selects take no enable mux, since a port's data is used only in a step that the flag
+  // covers. Like step_word, they have no reset. With a reset, the selects' recovery checks were
+  // the worst at global route (-0.35 ns at the slow corner).
+  for (genvar r = 0; r < READ_PORTS; r++) begin : gen_read_port
+    logic read_clk;
+
+    kf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (read_use[r]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_address[r] <= next_read_address[r];
+    end
+
+    // Copy the select five times, for 7, 7, 6, 6 and 6 data bits
+    // A select bit then drives at most 7 mux inputs and the next flop's scan input, within the
+    // cells' fanout limit of 8, instead of 32 through two levels of buffers. keep stops synthesis
+    // from merging the copies.
+    (* keep *)
+    always_ff @(posedge read_clk) begin
       read_select[r] <= {SELECT_COPIES{32'd1 << next_read_address[r]}};
     end
   end
@@ -332,7 +393,6 @@ module kf_sequencer #(
   for (genvar k = 0; k < LANES; k++) begin : gen_lane_field
     localparam int BASE = 32 * k;
 
-    assign lane_issue[k] = step_active && step_word[BASE];
     assign lane_select_a[k] = step_word[BASE + 1 +: 3];
     assign lane_select_b[k] = step_word[BASE + 4 +: 3];
     assign lane_select_c[k] = step_word[BASE + 7 +: 3];
@@ -358,7 +418,6 @@ module kf_sequencer #(
   assign push = step_active && step_word[SHARED + 39];
   assign capture_state = step_active && step_word[SHARED + 40];
   assign capture_index = step_word[SHARED + 41 +: 3];
-  assign record_commit = step_active && step_word[SHARED + 44];
   assign record_count = update_count;
 
   // Share the memories between the schedule and the host
@@ -389,7 +448,7 @@ module kf_sequencer #(
       host_stage <= '0;
       host_access_state <= 1'b0;
       host_access_gain <= 1'b0;
-      pending_error <= 1'b0;
+      response_enable <= 1'b0;
     end else begin
       if (host_take) begin
         host_stage <= 3'd1;
@@ -398,13 +457,28 @@ module kf_sequencer #(
       end
       host_access_state <= host_take && !host_refused && host_target == TARGET_STATE;
       host_access_gain <= host_take && !host_refused && host_target != TARGET_STATE;
-      if (host_take) begin
-        pending_error <= host_refused;
-      end
+      response_enable <= host_stage == 3'd4;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the pending request only while the host requests
+  // host_request is a flop of the control registers, and a request is taken only while it is high.
+  kf_clock_gate u_host_gate (
+    .clk       (clk),
+    .enable    (host_request),
+    .scan_en   (scan_en),
+    .gated_clk (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_error <= 1'b0;
+    end else if (host_take) begin
+      pending_error <= host_refused;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
     if (host_take) begin
       pending_write <= host_write;
       pending_target <= host_target;
@@ -426,16 +500,30 @@ module kf_sequencer #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       host_ack <= 1'b0;
-      host_error <= 1'b0;
-      host_read_data <= '0;
     end else begin
       host_ack <= host_stage == 3'd5;
-      if (host_stage == 3'd5) begin
-        host_error <= pending_error;
-        host_read_data <= '0;
-        if (!pending_write && !pending_error) begin
-          host_read_data <= pending_half ? host_word_data[63:32] : host_word_data[31:0];
-        end
+    end
+  end
+
+  // Clock the response in stage 5 only, flagged in stage 4
+  // The stage compare stays in front of the flops, because the formal stand-in for the gate
+  // passes the clock and the response would otherwise follow the gain words in every cycle.
+  kf_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      host_error <= 1'b0;
+      host_read_data <= '0;
+    end else if (host_stage == 3'd5) begin
+      host_error <= pending_error;
+      host_read_data <= '0;
+      if (!pending_write && !pending_error) begin
+        host_read_data <= pending_half ? host_word_data[63:32] : host_word_data[31:0];
       end
     end
   end
@@ -447,19 +535,47 @@ module kf_sequencer #(
     if (!reset_n) begin
       run_previous <= 1'b0;
       round_ending <= 1'b0;
-      update_count <= '0;
-      round_count <= '0;
+      count_enable <= 1'b1;
     end else begin
       run_previous <= run;
       round_ending <= phase == PHASE_ROUND && slot_cycle == host_cycle && cavity == LAST_CAVITY;
-      if (record_commit) begin
-        update_count <= update_count + 25'd1;
-      end
-      if (run && !run_previous) begin
-        round_count <= '0;
-      end else if (round_ending) begin
-        round_count <= round_count + 32'd1;
-      end
+      count_enable <= !run || (phase == PHASE_ROUND && slot_cycle == host_cycle && cavity == LAST_CAVITY);
+    end
+  end
+
+  // Clock the update count on commits only
+  kf_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (record_commit),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      update_count <= '0;
+    end else begin
+      update_count <= update_count + 25'd1;
+    end
+  end
+
+  // Clock the round count at round ends and after run was low
+  // The clear on a rising run cannot be flagged a cycle ahead, so the gate opens in every cycle
+  // after one with run low, and the clear keeps its mux.
+  kf_clock_gate u_round_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      round_count <= '0;
+    end else if (run && !run_previous) begin
+      round_count <= '0;
+    end else if (round_ending) begin
+      round_count <= round_count + 32'd1;
     end
   end
 
@@ -471,6 +587,56 @@ module kf_sequencer #(
     end else begin
       fault_pulse <= reciprocal_fault;
       fault_cavity <= cavity;
+    end
+  end
+
+  // Check the clock gates' enables in simulation
+  // The registers below feed only these assertions and are dropped by synthesis.
+  logic [READ_PORTS-1:0]      read_loaded;
+  logic [READ_PORTS-1:0][4:0] free_read_address;
+  logic [9:0]                 step_index;
+  logic [READ_PORTS-1:0]      read_taken;
+  logic                       shared_taken;
+
+  always_ff @(posedge clk) begin
+    read_loaded <= read_use;
+    free_read_address <= next_read_address;
+    step_index <= slot_cycle;
+  end
+
+  // Find the read ports whose data the present step takes
+  always_comb begin
+    shared_taken = (step_active && step_word[SHARED + 13] && step_word[SHARED + 14]) ||
+                   reciprocal_start || drive_load || bin_load || push || capture_state;
+    for (int k = 0; k < LANES; k++) begin
+      read_taken[2 * k] = lane_issue[k] && lane_select_a[k] == 3'd0;
+      read_taken[2 * k + 1] = lane_issue[k] && lane_select_b[k] == 3'd0;
+      shared_taken = shared_taken || (lane_issue[k] && lane_select_c[k] == 3'd0);
+    end
+    read_taken[2 * LANES] = shared_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int r = 0; r < READ_PORTS; r++) begin
+        assert (!read_taken[r] || read_address[r] == free_read_address[r])
+          else $error("read port %0d address %0d held from an earlier step, step needs %0d", r,
+                      read_address[r], free_read_address[r]);
+      end
+      assert (!step_active || step_index == 10'd0 || read_loaded == read_taken)
+        else $error("read port clock flags %b for step %0d, which reads ports %b", read_loaded,
+                    step_index, read_taken);
+      for (int k = 0; k < LANES; k++) begin
+        assert (lane_issue[k] == (step_active && step_word[32 * k]))
+          else $error("lane %0d issue flop differs from its step bit", k);
+      end
+      assert (record_commit == (step_active && step_word[SHARED + 44]))
+        else $error("record commit flop differs from its step bit");
+      assert (response_enable == (host_stage == 3'd5))
+        else $error("host response clock flag %b in host stage %0d", response_enable, host_stage);
+      assert (count_enable == (!run_previous || round_ending))
+        else $error("round count clock flag %b with run_previous %b and round_ending %b", count_enable,
+                    run_previous, round_ending);
     end
   end
 

@@ -57,14 +57,63 @@ module kf_state_memory (
     .read_data  (sram_read_data)
   );
 
-  // Capture at the macro pins, then carry across the block
+  // Clock the read stages only behind a read
+  // The macro's output changes only at the edge that ends a read cycle, so each stage loads in
+  // the cycle after the one ahead of it. Both enables are set during reset, so that the first
+  // edges after it load the stages from the macro as a free clock would.
+  logic capture_load;
+  logic read_data_load;
+  logic capture_clk;
+  logic read_data_clk;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      capture_load <= 1'b1;
+      read_data_load <= 1'b1;
+    end else begin
+      capture_load <= sram_read;
+      read_data_load <= capture_load;
+    end
+  end
+
+  kf_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  kf_clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (read_data_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  // Capture at the macro pins, then carry across the block
+  always_ff @(posedge capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
       capture <= '0;
-      read_data <= '0;
     end else begin
       capture <= sram_read_data;
+    end
+  end
+
+  always_ff @(posedge read_data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else begin
       read_data <= capture;
+    end
+  end
+
+  // Check that a closed gate never holds back a change
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (capture_load || capture === sram_read_data)
+        else $error("state capture gated off while the macro output changed");
+      assert (read_data_load || read_data === capture)
+        else $error("state read data gated off while the capture changed");
     end
   end
 

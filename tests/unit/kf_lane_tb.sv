@@ -54,6 +54,7 @@ module kf_lane_tb #(
   ) u_dut (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(1'b0),
     .issue_valid(issue_valid),
     .select_a(select_a),
     .select_b(select_b),
@@ -266,5 +267,26 @@ module kf_lane_tb #(
     $display("PASS kf_lane: %0d vectors", count);
     $finish;
   end
+
+endmodule
+
+// sg13g2_slgcp_1 model
+// Latch GATE or SCE while CLK is low and AND the latch with CLK, as the cell's Liberty function does.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
 
 endmodule

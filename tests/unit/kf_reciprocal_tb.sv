@@ -30,6 +30,7 @@ module kf_reciprocal_tb;
   kf_reciprocal u_dut (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(1'b0),
     .start(start),
     .operand(operand),
     .destination(destination),
@@ -137,5 +138,26 @@ module kf_reciprocal_tb;
     $display("PASS kf_reciprocal: %0d vectors", count);
     $finish;
   end
+
+endmodule
+
+// sg13g2_slgcp_1 model
+// Latch GATE or SCE while CLK is low and AND the latch with CLK, as the cell's Liberty function does.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
 
 endmodule
