@@ -506,8 +506,8 @@ module kf_sequencer #(
   end
 
   // Clock the response in stage 5 only, flagged in stage 4
-  // The stage compare stays in front of the flops, because the formal stand-in for the gate
-  // passes the clock and the response would otherwise follow the gain words in every cycle.
+  // The stage compare stays in front of the flops as well, so that the response loads in stage 5
+  // alone whatever its gate does, and never follows the gain words.
   kf_clock_gate u_response_gate (
     .clk       (clk),
     .enable    (response_enable),

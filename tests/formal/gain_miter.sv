@@ -114,6 +114,7 @@ module gain_side #(
   ) u_sequencer (
     .clk                    (clk),
     .reset_n                (reset_n),
+    .scan_en                (1'b0),
     .run                    (run),
     .hold                   (hold),
     .round_period           (round_period),
@@ -235,6 +236,7 @@ module gain_side #(
   ) u_lane [LANES-1:0] (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (1'b0),
     .issue_valid        (lane_issue),
     .select_a           (lane_select_a),
     .select_b           (lane_select_b),
@@ -255,8 +257,9 @@ module gain_side #(
   );
 
   // Keep the operand registers of issued operations apart from the other outputs
-  // A lane loads its operand registers in every cycle, but only an issued operation's result is
-  // written or bypassed, and the arithmetic behind the registers has no state of its own.
+  // A lane loads its operand registers only on issue, and only an issued operation's result is
+  // written or bypassed. The arithmetic behind the registers is cut out, and the lane side miter
+  // covers it.
   logic [LANES-1:0]            issued;
   logic [LANES-1:0][2:0][31:0] operands;
   logic [LANES-1:0][1:0]       negates;
@@ -381,7 +384,8 @@ module gain_miter #(
 
   for (genvar k = 0; k < LANES; k++) begin : gen_lanes
     assign lanes_agree[k] = `SAME(u_lane[k].stage_valid) && `SAME(u_lane[k].stage_write) &&
-                            `SAME(u_lane[k].stage_destination);
+                            `SAME(u_lane[k].stage_destination) && `SAME(u_lane[k].multiply_enable) &&
+                            `SAME(u_lane[k].add_enable);
   end
 
   assign state_agrees =
@@ -391,6 +395,7 @@ module gain_miter #(
     `SAME(u_sequencer.read_cycle) &&
     `SAME(u_sequencer.skip) && `SAME(u_sequencer.round_timer) && `SAME(u_sequencer.step_active) &&
     `SAME(u_sequencer.step_word) && `SAME(u_sequencer.step_load_source) && `SAME(u_sequencer.read_select) &&
+    `SAME(u_sequencer.read_use) && `SAME(u_sequencer.response_enable) && `SAME(u_sequencer.count_enable) &&
     `SAME(u_sequencer.host_stage) && `SAME(u_sequencer.host_access_state) &&
     `SAME(u_sequencer.host_access_gain) && `SAME(u_sequencer.pending_error) &&
     `SAME(u_sequencer.pending_write) && `SAME(u_sequencer.pending_target) &&

@@ -5,7 +5,7 @@
   s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, \
   s_axil_arready, s_axil_rvalid, s_axil_rdata, s_axil_rresp, \
   run, hold, round_period, sample_t, bin_base, bin_scale, host_request, \
-  freeze_request, dump_request, rearm_request, discard_clear
+  freeze_request, dump_request, rearm_request, discard_clear, discard_clear_next
 
 `define HOST_SIDE_FIELDS \
   host_write, host_target, host_word, host_half, host_write_data
@@ -44,6 +44,7 @@ module host_side #(
   input  logic [15:0]  discard_count
 );
 
+  logic        scan_en;
   logic        early_reset_n;
   logic        reset_n;
   logic        aclk_early_reset_n;
@@ -82,8 +83,11 @@ module host_side #(
   logic        dump_request;
   logic        rearm_request;
   logic        discard_clear;
+  logic        discard_clear_next;
 
-  // Wire the blocks as kenmare_kf does, with scan_mode low
+  // Wire the blocks as kenmare_kf does, with scan_mode and scan_en low
+  assign scan_en = 1'b0;
+
   kf_reset_sync u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (1'b0),
@@ -103,6 +107,7 @@ module host_side #(
   kf_axil_slave u_axil_slave (
     .aclk,
     .reset_n (aclk_reset_n),
+    .scan_en,
     .s_axil_awvalid,
     .s_axil_awready,
     .s_axil_awaddr,
@@ -218,6 +223,7 @@ module host_miter (
     `SAME(u_axil_slave.request_strobe) && `SAME(u_axil_slave.aclk_reset) &&
     `SAME(u_axil_slave.s_axil_bvalid) && `SAME(u_axil_slave.s_axil_bresp) &&
     `SAME(u_axil_slave.s_axil_rvalid) && `SAME(u_axil_slave.s_axil_rresp) && `SAME(u_axil_slave.s_axil_rdata) &&
+    `SAME(u_axil_slave.read_waiting) &&
     `SAME(gen_registers.u_control_registers.access_write) &&
     `SAME(gen_registers.u_control_registers.access_strobe) &&
     `SAME(gen_registers.u_control_registers.access_register) &&
@@ -225,6 +231,8 @@ module host_miter (
     `SAME(gen_registers.u_control_registers.host_target) && `SAME(gen_registers.u_control_registers.host_word) &&
     `SAME(gen_registers.u_control_registers.host_half) && `SAME(gen_registers.u_control_registers.execute) &&
     `SAME(gen_registers.u_control_registers.host_request) && `SAME(gen_registers.u_control_registers.run) &&
+    `SAME(gen_registers.u_control_registers.register_load) &&
+    `SAME(gen_registers.u_control_registers.response_load) &&
     `SAME(gen_registers.u_control_registers.hold) && `SAME(gen_registers.u_control_registers.round_period) &&
     `SAME(gen_registers.u_control_registers.sample_t) && `SAME(gen_registers.u_control_registers.bin_base) &&
     `SAME(gen_registers.u_control_registers.bin_scale) &&

@@ -37,16 +37,39 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
 endmodule
 
-// Clock gate cell
-// Pass the clock. The gated registers drive only SRAM pins, which the macro samples in the cycle
-// after a request, and there the free clock has loaded the same value as the gated one.
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
+// State SRAM
+// A read returns the count of reads so far beside the address, so that every read gives a new
+// word, and a read during a write passes the written word through. The miter checks that both
+// copies drive the same pins, so both read the same words.
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
 );
-  assign GCLK = CLK;
+
+  logic [55:0] reads;
+
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN && A_REN) begin
+      reads <= reads + 56'd1;
+      A_DOUT <= A_WEN ? A_DIN : {reads, A_ADDR};
+    end
+  end
+
 endmodule
 
 // Lane arithmetic

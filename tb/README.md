@@ -34,38 +34,60 @@ vectors from the model.
 
 ## Mutants that no port sequence reaches
 
-The sign-off's mutants check leaves two survivors in its draw. No test can catch either of them,
+The sign-off's mutants check leaves four survivors in its draw. No test can catch any of them,
 because no sequence at the ports of the block shows the change. Each is instead proven equivalent to
-the RTL at the outputs of its part of the block.
+the RTL at the outputs of its part of the block. Two of them only keep a clock gate open for longer,
+so they cost power and change no function.
 
 | mutant | change | effect inside the block | why no output shows it |
 |---|---|---|---|
-| 9 | `rtl/kf_gain_memory.sv:39`, `request && !write && early_reset_n` stuck at 1 in `sram_read` | The gain SRAMs see A_REN during writes, so a host write passes the written word to the SRAM output, where the RTL keeps the last word read. A_REN does nothing without A_MEN, so the reset term changes nothing. | The lanes use a gain word at schedule steps 137, 138, 143, 144, 149 and 150, four cycles after the schedule's own gain reads at steps 133, 139 and 145. A host read uses the word four cycles after its own read. Host writes come in the host slot after step 165 or between rounds, so a read always replaces the passed-through word before anything uses it. |
-| 102 | `rtl/kf_control_registers.sv:320`, `!busy && aclk_reset` stuck at 1 in `request_seen` | `request_seen` follows `request_toggle` in every cycle, also while an access is in progress. | The aclk side changes the toggle during an access only through an aclk reset, which raises `aclk_reset` in the same cycle. The access is then cancelled and answered with the current toggle, and both designs hold the same `request_seen` again. During a clk reset the RTL can still accept a stale request into the write data register, but the next access reloads it before the sequencer reads it. |
+| 8 | `rtl/kf_gain_memory.sv:39`, `request && !write && early_reset_n` stuck at 1 in `sram_read` | The gain SRAMs see A_REN during writes, so a host write passes the written word to the SRAM output, where the RTL keeps the last word read. The capture gates also open in every cycle. A_REN does nothing without A_MEN, so the reset term changes nothing. | The lanes use a gain word at schedule steps 137, 138, 143, 144, 149 and 150, four cycles after the schedule's own gain reads at steps 133, 139 and 145. A host read uses the word four cycles after its own read. Host writes come in the host slot after step 165 or between rounds, so a read always replaces the passed-through word before anything uses it. |
+| 10 | `rtl/kf_lane.sv:55`, `stage_valid[3]` of lane 1 stuck at 1 | The adder's clock gate opens in every cycle, and `result_valid` is always high. | The adder's stages load only from the stage before, so the extra loads reach only stages that hold no valid operation. kenmare_kf leaves `result_valid` open, writes a result only with `result_write`, and takes a bypass only from a valid result. |
+| 19 | `rtl/kf_state_memory.sv:69`, `read_data_load` never reset | The read data gate can stay closed until the first clk edge of a reset. | `read_data` is held by its own reset in that cycle, and `read_data_load` takes the reset value of `capture_load` at the first clk edge of every reset. |
+| 101 | `rtl/kf_control_registers.sv:364`, `!busy && aclk_reset` stuck at 1 in `request_seen` | `request_seen` follows `request_toggle` in every cycle, also while an access is in progress. | The aclk side changes the toggle during an access only through an aclk reset, which raises `aclk_reset` in the same cycle. The access is then cancelled and answered with the current toggle, and both designs hold the same `request_seen` again. During a clk reset the RTL can still accept a stale request into the write data register, but the next access reloads it before the sequencer reads it. |
+
+Mutant 14 of the draw (`step_load_source` in `rtl/kf_sequencer.sv:310` never reset) also survives.
+It changes `load_source` for one cycle at the start of a reset, while `load_write_select` is held at
+zero by its reset, so no register is written and no output changes. It has no proof here.
 
 ### Running the proofs
 
-`tests/formal/run` runs both proofs in about a minute, as part of `make test`.
+`tests/formal/run` runs every proof as part of `make test`, in about eight minutes, most of it for
+mutant 8. You can name cases to run only those, and give `--build DIR` to keep the work files out
+of `build/formal`.
 
     tests/formal/run
+    tests/formal/run --build /tmp/formal mutant_10 control_add_gate
 
-For each survivor the script writes a mutated copy of the RTL file into `build/formal` and places the
-original and the mutated part side by side with the same inputs. SymbiYosys (with Yices) then proves
-by k-induction that their outputs never differ, and a cover shows that the two copies do differ
-inside, so the proof is not empty. The script also runs three controls that the testbench catches
-(the enable of the gain SRAM write, mutant 91 of the draw, and an inverted gain word) and requires their miters to find a
-difference. It fails when a proof fails or ends undecided, or when a control shows no difference, and
+For each case the script writes a mutated copy of the RTL file into the build folder and places the
+original and the mutated part side by side with the same inputs. A case names each line it changes
+together with that line's text, and stops when the RTL no longer reads so. SymbiYosys (with Yices)
+then proves by k-induction that the outputs never differ, and a cover shows that the two copies do
+differ inside, so the proof is not empty. The script also runs five controls, changes that show at
+the outputs, and requires their miters to find a difference:
+
+| control | change |
+|---|---|
+| `control_106` | mutant 106 of the draw, the gain SRAM write enable stuck at 1 |
+| `control_gain_word` | the gain word inverted on its way out |
+| `control_90` | mutant 90 of the draw, the host response to a forwarded access lost |
+| `control_add_gate` | the adder's clock gate closed a cycle early |
+| `control_state_read_gate` | the state read data gate opened a cycle before the capture holds the new word |
+
+The script fails when a proof fails or ends undecided, or when a control shows no difference, and
 it ends with a line `N passed, N failed`.
 
 | miter | blocks compared | inputs left free | outputs compared |
 |---|---|---|---|
-| gain side (`gain_miter.sv`) | reset synchronizer, sequencer and schedule ROM, gain memory, aux selects, lanes | rst_n, run, hold, round period, host request, register file reads, lane results, reciprocal fault, state words, gain bin, aux sources | every sequencer output, the lane controls, and the operand registers of issued operations |
+| gain side (`gain_miter.sv`, `gain_clocks.v`) | reset synchronizer, sequencer and schedule ROM, gain memory, aux selects, lanes | rst_n, run, hold, round period, host request, register file reads, lane results, reciprocal fault, state words, gain bin, aux sources | every sequencer output, the lane controls, and the operand registers of issued operations |
 | host side (`host_miter.sv`, `host_clocks.v`) | both reset synchronizers, AXI4-Lite slave, control registers | rst_n, aresetn, AXI4-Lite inputs, every input from the sequencer, the history and the resonance port | every output, and the host request fields while `host_request` is high |
+| lane (`lane_miter.sv`, `lane_clocks.v`) | reset synchronizer and one lane | rst_n and every lane input | `result_write` and its one-hot entry, the destination with `result_write`, and the result while `result_valid` is high |
+| state memory (`state_miter.sv`, `state_clocks.v`) | reset synchronizer and state memory | rst_n and every request input | the read word |
 
 The free inputs stand for the rest of the block in any behaviour, so equal outputs of the compared
 part mean equal outputs at the ports of the block. Each miter also asserts the invariants that let
 the induction close, such as the registers that both copies must hold alike, and these are proven
-with the rest.
+with the rest. The RTL's own assertions are left out, so that only the miter decides a case.
 
 ### Conditions of the proofs
 
@@ -73,24 +95,32 @@ The proofs hold the block as the testbench and the system run it:
 
 - `scan_mode` and `scan_en` are low. In scan mode the reset ports reach the registers unsynchronized,
   and a rst_n pulse between two clk edges can clear `busy` but not `request_seen`. The host side
-  miter then finds mutant 102 at the outputs, which is a scan-mode effect with no function.
-- aclk is clk divided by two at a fixed but free phase. Its edges fall on clk edges or between them,
-  which covers both aclk settings of the bench.
+  miter then finds mutant 101 at the outputs, which is a scan-mode effect with no function.
+- clk has a period of two formal steps. On the host side aclk is clk divided by two at a fixed but
+  free phase. Its edges fall on clk edges or between them, which covers both aclk settings of the
+  bench.
 - Every register starts at zero, in both copies alike, and the resets are free after that.
 - The sequencer reads the host request fields of the control registers only while `host_request` is
   high, so the miter compares them only then.
 
-`stand_ins.sv` replaces three parts that the proofs cannot use as they are:
+Every clock gate is modelled as the kit's cell (`clock_gate_cell.sv`): a latch holds GATE or SCE
+while CLK is low, and GCLK is CLK while the latch holds 1. A register behind a closed gate then holds
+its value in the proofs as it does on the chip. With a gate that passes the clock, the two gate
+controls show no difference.
+
+`stand_ins.sv` and `lane_stand_ins.sv` replace parts that the proofs cannot use as they are:
 
 - The gain SRAM records only whether its output word came from a write-through. The miter checks that
   both copies drive the same enable, write, address and data pins, so both hold the same contents.
-- The clock gate of the gain memory's payload registers passes the clock. These registers drive only
-  SRAM pins, which the macro samples in the cycle after a request, when the free and the gated clock
-  have loaded the same value.
-- The lane multiplier and adder are cut out behind the operand registers. A lane loads its operand
-  registers in every cycle, but only an issued operation's result is written or bypassed, and the
-  arithmetic keeps no state of its own. The miter checks that an issued operation takes a bypass only
-  from a lane with a valid result.
+- The state SRAM returns the count of reads beside the address, so that every read gives a new
+  word. Both copies drive the same pins, so both read the same words.
+- On the gain side the lane multiplier and adder are cut out behind the operand registers. A lane
+  loads its operand registers only on issue, and only an issued operation's result is written or
+  bypassed. The miter checks that an issued operation takes a bypass only from a lane with a valid
+  result.
+- In the lane miter the multiplier and adder keep their register stages, two and three, which
+  carry the operands whole. Each real stage loads only from the stage before it, so the stand-ins
+  make the same loads.
 
 The proofs cover the RTL, not the netlist. The sign-off does not read them, so its mutants check
-still counts both mutants as survivors.
+still counts these mutants as survivors.
