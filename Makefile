@@ -19,7 +19,8 @@ export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK
 
 .PHONY: FORCE synth test signoff signoff-checks model views \
   test-model test-schedule test-unit test-formal test-function test-flow test-early check-floorplan check-sram-inputs \
-  check-scan-shift check-reset check-copies register-file-report check-sram-clock check-views cell-classes repair-nets layout-picture
+  check-scan-shift check-reset check-copies register-file-report check-sram-clock check-views cell-classes repair-nets layout-picture \
+  check-spares power-estimate
 
 # Content stamps
 # A stamp holds the sha256 of a stage's input files and settings and is rewritten only when that sum
@@ -81,6 +82,20 @@ check-scan-shift: $(PLACE_ODB)
 	@echo "== scan shift through every chain"
 	python3 scripts/scan_shift.py $(PLACE_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt
 
+# Spare cells for a metal-only ECO, on the final database unless SPARES_ODB names another: at
+# least SPARE_MIN_CELLS cells in SPARE_MIN_GROUPS groups of SPARE_GROUP_CELLS or more, and every
+# register within SPARE_LIMIT um (straight line) of a group's centre
+SPARES_ODB ?= $(FINAL_ODB)
+SPARE_MIN_CELLS ?= 320
+SPARE_MIN_GROUPS ?= 40
+SPARE_GROUP_CELLS ?= 8
+SPARE_LIMIT ?= 150
+check-spares: $(SPARES_ODB)
+	@echo "== spare cells in $(SPARES_ODB)"
+	env ODB=$(SPARES_ODB) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
+	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_LIMIT=$(SPARE_LIMIT) \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
 check-reset:
 	@echo "== four-state reset simulation of the RTL"
 	python3 scripts/reset_four_state.py --design $(DESIGN_JSON)
@@ -126,8 +141,50 @@ layout-picture: $(FINAL_ODB)
 	  --def $(LAYOUT_DIR)/5_final.def --out $(LAYOUT_PICTURE) --title "$(LAYOUT_TITLE)" \
 	  $(if $(LAYOUT_HIGHLIGHT),--highlight $(LAYOUT_HIGHLIGHT))
 
+# Workload power estimate of an unfinished database, from the RTL's activity over the workload
+# run's power window, at the typical corner of the grade POWER_GRADE (120 or 130 MHz)
+POWER_ODB ?= $(LAYOUT_DIR)/4_1_global_route.odb
+POWER_GRADE ?= 120
+# Checkout whose RTL and bench give the activity
+POWER_SOURCE ?= .
+# auto estimates on the global route where the database has one, else on the placement; or
+# placement, global_routing or a SPEF file
+POWER_PARASITICS ?= auto
+POWER_OUT ?= build/power
+# Least share of register outputs, in percent, that must take their activity from the simulation
+POWER_MIN_REGISTER_SHARE ?= 90
+# Cap on the propagated activity of a cell output, in transitions per cycle of the fastest clock
+# (0 for none)
+POWER_ACTIVITY_CAP ?= 1
+# An activity table of an earlier run, in place of a new simulation (empty for none)
+POWER_ACTIVITY ?=
+POWER_PERIOD_NS = $(if $(filter 130,$(POWER_GRADE)),7.692,8.333)
+POWER_SDC = $(if $(filter 130,$(POWER_GRADE)),$(FUNC_SDC),$(FUNC_SDC_120))
+POWER_DIR = $(POWER_OUT)/$(POWER_GRADE)/$(basename $(notdir $(POWER_ODB)))
+POWER_ACTIVITY_DIR = $(POWER_OUT)/activity_$(POWER_GRADE)
+power-estimate:
+	@case "$(POWER_GRADE)" in 120|130) ;; *) echo "power_estimate: FAIL POWER_GRADE is $(POWER_GRADE), not 120 or 130"; exit 1;; esac
+	@test -f $(POWER_ODB) || { echo "power_estimate: FAIL no database $(POWER_ODB)"; exit 1; }
+	$(if $(POWER_ACTIVITY),,@echo "== workload activity at $(POWER_GRADE) MHz from $(POWER_SOURCE)")
+	$(if $(POWER_ACTIVITY),,python3 scripts/power_activity.py --root $(POWER_SOURCE) --period-ns $(POWER_PERIOD_NS) \
+	  --work $(POWER_ACTIVITY_DIR) --threads $(THREADS))
+	@echo "== power estimate of $(POWER_ODB) (log in $(POWER_DIR)/power.log)"
+	@mkdir -p $(POWER_DIR)
+	env POWER_DIR=$(POWER_DIR) POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(or $(POWER_ACTIVITY),$(POWER_ACTIVITY_DIR)/activity.tsv) \
+	  POWER_SDC=$(POWER_SDC) POWER_PARASITICS=$(POWER_PARASITICS) POWER_MIN_REGISTER_SHARE=$(POWER_MIN_REGISTER_SHARE) \
+	  POWER_ACTIVITY_CAP=$(POWER_ACTIVITY_CAP) LIBS_TYP="$(LIBS_TYP)" PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTED_LAYER_CAPACITANCE="$(EXTRACTED_LAYER_CAPACITANCE)" \
+	  SLOW_WIRE_CAP_SCALE=$(SLOW_WIRE_CAP_SCALE) SLOW_CAPACITANCE_SCALE=$(SLOW_CAPACITANCE_SCALE) \
+	  TIEHI_CELL="$(TIEHI_CELL)" TIELO_CELL="$(TIELO_CELL)" \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/power_estimate.tcl > $(POWER_DIR)/power.log 2>&1 || \
+	  { grep -v '^\[INFO' $(POWER_DIR)/power.log | tail -n 20; exit 1; }
+	@grep -E '^power_estimate:|^(vcd|input|unannotated) ' $(POWER_DIR)/power.log
+	@echo "== power by unit and class (in $(POWER_DIR)/by_unit.txt)"
+	python3 scripts/power_by_unit.py $(POWER_DIR)/instances.tsv $(POWER_DIR)/netlist.v --lef $(SC_LEF) \
+	  $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) --rtl $(POWER_SOURCE)/rtl > $(POWER_DIR)/by_unit.txt
+	@sed -n '1,/^$$/p' $(POWER_DIR)/by_unit.txt
+
 # Tests
-test: test-model test-schedule test-unit test-formal check-reset test-function test-flow
+test: test-model test-schedule test-unit test-formal test-equivalence check-reset test-function test-flow
 
 test-model:
 	@echo "== model tests"
@@ -150,11 +207,22 @@ test-unit:
 	@echo "== unit benches"
 	tests/unit/run
 
+# Working tree's RTL against release 2.0's under the locked bench, compared at the ports in every
+# clk and aclk cycle. Release 2.0 is commit 8c78ad2 (tag v2.0), named by its hash so that a clone
+# without tags can run it.
+EQUIVALENCE_RELEASE ?= 8c78ad2
+EQUIVALENCE_DIR ?= build/equivalence
+.PHONY: test-equivalence
+test-equivalence:
+	@echo "== equivalence with release 2.0 under the locked bench"
+	tests/equivalence/run --release $(EQUIVALENCE_RELEASE) --build $(EQUIVALENCE_DIR) --threads $(THREADS)
+
 test-function:
 	@echo "== sign-off checks on the RTL: $(FUNCTION_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 test-flow: place-check check-copies check-sram-inputs check-floorplan check-scan-shift test-early
+	$(MAKE) --no-print-directory check-spares SPARES_ODB=$(PLACE_ODB)
 
 test-early: $(PLACE_ODB)
 	@echo "== early sign-off on the placed database at 130 MHz"
@@ -226,6 +294,7 @@ signoff-checks: $(SYNTH_NETLIST) $(FINAL_ODB)
 	$(MAKE) --no-print-directory $(MAKE_OLD) check-reset || status=1; \
 	echo "== scan shift through every chain of the final database"; \
 	python3 scripts/scan_shift.py $(FINAL_ODB) --chains $(LAYOUT_DIR)/reports/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory $(MAKE_OLD) check-spares SPARES_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory $(MAKE_OLD) check-sram-clock SRAM_CLOCK_ODB=$(CLOCK_TREE_ODB) || status=1; \
 	$(MAKE) --no-print-directory $(MAKE_OLD) check-sram-clock SRAM_CLOCK_ODB=$(FINAL_ODB) \
 	  SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST) || status=1; \

@@ -48,6 +48,39 @@ SLOW_WIRE_CAP_SCALE ?= 1.3
 PLACE_SETUP_MARGIN ?= 0.3
 LAYOUT_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
+# Spare cells
+# Each group for a later metal-only ECO holds these cells, its tie first. Groups are placed after
+# global placement so that every register lies within SPARE_REACH um (straight line) of a group's
+# centre, and the registers whose names start with one of SPARE_DENSE_PREFIXES within
+# SPARE_DENSE_REACH. The spare check allows 150 um on the final database, which leaves 20 um for
+# the registers' later moves: run R2's moved up to 29 um from global placement to the final
+# database (99.9%), and one by 166 um.
+SPARE_CELLS ?= sg13g2_tiehi sg13g2_tiehi sg13g2_antennanp sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
+  sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1
+# A tie cell drives at most SPARE_TIE_LOADS of the group's 15 inputs
+SPARE_TIE_LOADS ?= 8
+SPARE_REACH ?= 130
+SPARE_DENSE_REACH ?= 105
+SPARE_DENSE_PREFIXES ?= u_sample_port. u_control_registers.
+# Bin of the candidate sites, in um
+SPARE_BIN ?= 20
+SPARE_CLOCK ?= clk
+
+# Scan enable and reset trees
+# Buffers of each tree: leaf, inner levels and root. A leaf drives at most TREE_CLUSTER_SIZE pins
+# (IHP's Liberty allows 8 loads a net) within TREE_CLUSTER_DIAMETER um of Manhattan span. At 80 um
+# the span split a third of the leaves on the sparser reset pins (399 buffers for 1,885 pins
+# against 282 at 300 um), so it only bounds the outliers. The scan enable is held in functional
+# mode and has 40 ns in shift mode, so its leaves and inner levels stay small; the spares' area is
+# taken from its tree and the reset trees.
+TREE_CLUSTER_SIZE ?= 8
+TREE_CLUSTER_DIAMETER ?= 300
+SCAN_ENABLE_TREE_BUFFERS ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8
+RESET_TREE_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+# Side of the squares in which up to eight constant inputs share a tie cell, in um. 40 um squares
+# left 1,086 ties (7,882 um2) in run R2, against the 560 that 4,475 tied pins need at eight a tie.
+TIE_SQUARE ?= 80
+
 # Clock tree
 # Clock buffers: the root takes the last of CTS_BUFFERS, the inner levels CTS_TREE_BUFFER and the
 # leaf clusters (at most 8 flops within CTS_CLUSTER_DIAMETER) CTS_SINK_BUFFER. Left to itself the
@@ -179,9 +212,15 @@ $(eval $(call layout_stage,1_4_scan,$(LAYOUT_DIR)/1_3_macros.odb,scan,SCAN_STEP=
 $(eval $(call layout_stage,1_floorplan,$(LAYOUT_DIR)/1_4_scan.odb,pdn))
 
 # Placement
-$(eval $(call layout_stage,2_1_global,$(LAYOUT_DIR)/1_floorplan.odb,place,PLACE_STEP=global))
+# The spare and tree settings reach only their own stages
+SPARE_ENV = SPARE_CELLS='$(SPARE_CELLS)' SPARE_REACH=$(SPARE_REACH) SPARE_DENSE_REACH=$(SPARE_DENSE_REACH) \
+  SPARE_DENSE_PREFIXES='$(SPARE_DENSE_PREFIXES)' SPARE_BIN=$(SPARE_BIN) SPARE_CLOCK=$(SPARE_CLOCK) \
+  SPARE_TIE_LOADS=$(SPARE_TIE_LOADS)
+TREE_ENV = TREE_CLUSTER_SIZE=$(TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(TREE_CLUSTER_DIAMETER) \
+  SCAN_ENABLE_TREE_BUFFERS='$(SCAN_ENABLE_TREE_BUFFERS)' RESET_TREE_BUFFERS='$(RESET_TREE_BUFFERS)' TIE_SQUARE=$(TIE_SQUARE)
+$(eval $(call layout_stage,2_1_global,$(LAYOUT_DIR)/1_floorplan.odb flow/lib/spares.tcl,place,PLACE_STEP=global $(SPARE_ENV)))
 $(eval $(call layout_stage,2_2_stitched,$(LAYOUT_DIR)/2_1_global.odb,scan,SCAN_STEP=stitch))
-$(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb,place,PLACE_STEP=optimize))
+$(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb flow/lib/trees.tcl,place,PLACE_STEP=optimize $(TREE_ENV)))
 
 # Clock tree
 # The tree's settings reach only this stage, so that a change to them leaves the earlier stages' stamps

@@ -175,6 +175,12 @@ if {$::env(PLACE_STEP) eq "global"} {
     layout_log "[llength $cells] bus cells fenced into $name"
   }
 
+  # Place the spare groups for a later metal-only ECO among the placed registers. A group that
+  # lands in a channel joins its fence at the first legalization.
+  source [file join [file dirname [info script]] lib spares.tcl]
+  lassign [place_spare_groups] groups cells area
+  layout_log [format "spare cells: %d in %d groups, %.0f um2" $cells $groups $area]
+
   check_macros
   save_stage 2_1_global
   exit
@@ -187,21 +193,44 @@ set_placement_padding -instances [get_cells u_register_file/*] \
   -left $::env(REGISTER_FILE_PAD) -right $::env(REGISTER_FILE_PAD)
 
 # Drive the unused reset pins and other constant inputs from shared ties, up to eight pins in a
-# 40 um square to a tie. One tie per pin (4,320 ties) made a tenth of the placed cells, and 20 um
-# squares still left 2,006 ties, most of them among the register file's entries, which have no reset.
-lassign [share_tie_cells sg13g2_tiehi L_HI 8 40] old_high new_high
-lassign [share_tie_cells sg13g2_tielo L_LO 8 40] old_low new_low
+# square of TIE_SQUARE um to a tie. One tie per pin (4,320 ties) made a tenth of the placed cells,
+# and 20 um squares still left 2,006 ties, most of them among the register file's entries, which
+# have no reset.
+lassign [share_tie_cells sg13g2_tiehi L_HI 8 $::env(TIE_SQUARE)] old_high new_high
+lassign [share_tie_cells sg13g2_tielo L_LO 8 $::env(TIE_SQUARE)] old_low new_low
 layout_log "ties shared: $old_high tie-high cells replaced by $new_high, $old_low tie-low by $new_low"
 estimate_parasitics -placement
 
 # Buffer every port, so each port that switches has a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Repair slew, capacitance and fanout, then legalize. repair_design builds the reset fanout from
-# sg13g2_buf_1, which gave 7 ns from the reset flops to the far RESET_B pins at global route:
-# give every buffer of the reset trees a strong drive.
+# Build the scan enable and reset trees. Left to repair_design, the scan enable took 1,124
+# buffers and the resets 361 in run R2, the resets from sg13g2_buf_1 (7 ns to the far RESET_B
+# pins at global route) until every one was swapped to sg13g2_buf_8.
+source [file join [file dirname [info script]] lib trees.tcl]
+set trees {}
+foreach {pin cells} [list SCE $::env(SCAN_ENABLE_TREE_BUFFERS) RESET_B $::env(RESET_TREE_BUFFERS)] {
+  dict for {net sinks} [tree_sinks $pin] {
+    if {[llength $sinks] <= $::env(TREE_CLUSTER_SIZE)} {
+      continue
+    }
+    if {$pin eq "SCE"} {
+      set prefix scan_enable_tree
+    } else {
+      set prefix reset_[sink_clock [[lindex $sinks 0] getInst]]_tree
+    }
+    while {$prefix in $trees} {
+      append prefix _
+    }
+    lassign [build_tree $net $sinks $prefix $cells] buffers levels
+    lappend trees $prefix
+    layout_log "$prefix: [llength $sinks] $pin pins of $net, $buffers buffers in $levels levels"
+  }
+}
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then legalize
 repair_design -slew_margin 10 -cap_margin 10
-layout_log "[upsize_reset_trees sg13g2_buf_8] reset tree buffers set to sg13g2_buf_8"
 legalize
 estimate_parasitics -placement
 
@@ -221,6 +250,13 @@ check_supply_pins
 check_supply_grid
 estimate_parasitics -placement
 check_constraints place
+
+# Report the trees' latency at the slow corner and the worst slack of their sinks
+foreach prefix $trees {
+  lassign [tree_figures $prefix] shortest longest setup hold
+  layout_log [format "%s: latency %.3f to %.3f ns, worst setup or recovery slack %.3f ns, hold or removal %.3f ns" \
+    $prefix $shortest $longest $setup $hold]
+}
 
 # Estimate static drop on each rail at the fast corner, where the cells draw the most current,
 # fed over the whole TopMetal1 pins as sign-off feeds them. Use a flat toggle rate of 20%: the

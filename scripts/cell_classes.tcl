@@ -10,6 +10,8 @@ proc microns2 {master} {
 
 # Name patterns of the cells that the flow adds, first match wins
 set classes {
+  spares      {spare_*}
+  {scan and reset trees} {scan_enable_tree_* reset_*_tree_*}
   tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
                lane_clock_delay_*
                */clkbuf_* */clkload* */clock_sink_buffer_*}
@@ -72,7 +74,7 @@ foreach key {cells buffers ties cell_area} {
 set total_count 0
 set total_area 0.0
 puts [format "%-34s %8s %12s" class cells "area (um2)"]
-foreach class {synthesized tree hold repair ports ties antenna} {
+foreach class {synthesized tree {scan and reset trees} hold repair ports ties antenna spares} {
   set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
   set area [expr {[dict exists $areas $class] ? [dict get $areas $class] : 0.0}]
   incr total_count $count

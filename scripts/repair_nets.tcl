@@ -40,14 +40,20 @@ proc root_of {net} {
   }
 }
 
-# Find the repair cells, leaving out names of the tree and hold classes
+# Find the repair cells, leaving out names of the tree, hold and spare classes and the scan
+# enable and reset trees
 set repair_patterns {fanout* wire* load_slew* split* rebuffer* max_cap* place* eco_* */fanout* */wire* */load_slew*
   */split* */rebuffer* */max_cap* */place* */eco_*}
 set earlier_patterns {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_*
-  delaybuf_* lane_clock_delay_* */clkbuf_* */clkload* */clock_sink_buffer_* hold* */hold*}
+  delaybuf_* lane_clock_delay_* */clkbuf_* */clkload* */clock_sink_buffer_* hold* */hold* spare_*
+  scan_enable_tree_* reset_*_tree_*}
 set repair_cells {}
+set tree_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[regexp {^(scan_enable|reset_\w+?)_tree_} $name -> tree]} {
+    dict incr tree_cells $tree
+  }
   set repair 0
   foreach pattern $repair_patterns {
     if {[string match $pattern $name]} {
@@ -66,6 +72,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair_nets: [llength $repair_cells] repair cells"
+dict for {tree count} $tree_cells {
+  puts "repair_nets: $count buffers in the designed tree $tree"
+}
 if {[llength $repair_cells] == 0} {
   puts "repair_nets: FAIL no repair cells in $odb"
   exit 1

@@ -129,49 +129,13 @@ proc write_report {name script} {
   layout_log "report $file"
 }
 
-# Reserve routing capacity for global routing, lower layers most, since detailed routing
-# converges faster with Metal2 uncrowded. The placer reads these too, so set them only
-# after placement.
-# Swap every buffer between a RESET_B pin and the reset synchronizers' outputs to a master;
-# returns the count of swapped buffers
-proc upsize_reset_trees {master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set seen [dict create]
-  set count 0
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm RESET_B]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL" && $net ne ""} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $driver eq ""} {
-        break
-      }
-      set buffer [$driver getInst]
-      set name [[$buffer getMaster] getName]
-      if {![string match sg13g2_buf_* $name] || [dict exists $seen [$buffer getName]]} {
-        break
-      }
-      dict set seen [$buffer getName] 1
-      if {$name ne $master_name} {
-        $buffer swapMaster $master
-        incr count
-      }
-      set net [[$buffer findITerm A] getNet]
-    }
-  }
-  return $count
-}
-
 # Share tie cells: every load of the master's output pin gets a tie of its own from synthesis and
 # repair_tie_fanout, which ignores -max_fanout here. Gather the load pins by their own position
 # (an SRAM pin where it lies on the SRAM's edge, not at the SRAM's origin) into square bins of
 # bin_um, split each bin into groups of at most max_fanout pins, drive each group from one new tie
 # at its centre, and remove the old ties. Every tie net then stays inside one bin. A tie that
-# drives a port is left alone. Returns the counts of ties replaced and of new ties.
+# drives a port, or a spare group's own (dont_touch), is left alone. Returns the counts of ties
+# replaced and of new ties.
 proc share_tie_cells {master_name pin_name max_fanout bin_um} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -179,7 +143,7 @@ proc share_tie_cells {master_name pin_name max_fanout bin_um} {
   set bins [dict create]
   set old {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} {
       continue
     }
     set output [$inst findITerm $pin_name]

@@ -138,8 +138,9 @@ and the `signoff` command, which is the project's sign-off. Nothing is fetched f
 | `make place`, `make cts`, `make route`, `make finish` | the layout stages, each saved as a database in `build/layout/` |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, netlist, Liberty and SPEF at the slow, typical and fast corners, and SDC for each mode, corner and grade (`kenmare_kf.*.sdc` at 120 MHz, `kenmare_kf_130.*.sdc` at 130 MHz) |
 | `make check-views` | each Liberty model in a one-instance top against the block's flat timing of its corner, port group by port group (20 ps) |
-| `make cell-classes` | the placed cells of the final database by class (synthesized, scan, tree, hold, repair, ports, ties, diodes) against synthesis |
-| `make repair-nets` | the repair buffers of the final database by the net they distribute (scan enable, resets, register file selects, clock gate enables, other) |
+| `make cell-classes` | the placed cells of the final database by class (synthesized, scan, tree, scan and reset trees, hold, repair, ports, ties, diodes, spares) against synthesis |
+| `make repair-nets` | the repair buffers of the final database by the net they distribute (scan enable, resets, register file selects, clock gate enables, other), and the buffers of the designed scan enable and reset trees |
+| `make check-spares` | the spare groups of the final database (or of `SPARES_ODB`): at least 320 cells in 40 groups of 8 or more, each with its tie, diode and mix, and every register within 150 um (straight line) of a group's centre |
 | `make signoff` | builds release 2.0 from the RTL to GDS once and signs off the final database at both grades side by side (`signoff/kenmare_kf_130.toml`, `signoff/kenmare_kf.toml`), with the views and the project's own checks (hours) |
 | `make signoff-checks` | the project's own checks on the final database alone, after a `signoff run` (they read its parasitics) |
 | `make model` | regenerates the test vectors and the schedule ROM from the model |
