@@ -189,8 +189,6 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 2_2_stitched
 set block [ord::get_db_block]
 set_dont_use $::env(LAYOUT_DONT_USE)
-set_placement_padding -instances [get_cells u_register_file/*] \
-  -left $::env(REGISTER_FILE_PAD) -right $::env(REGISTER_FILE_PAD)
 
 # Drive the unused reset pins and other constant inputs from shared ties, up to eight pins in a
 # square of TIE_SQUARE um to a tie. One tie per pin (4,320 ties) made a tenth of the placed cells,
@@ -228,6 +226,11 @@ foreach {pin cells} [list SCE $::env(SCAN_ENABLE_TREE_BUFFERS) RESET_B $::env(RE
   }
 }
 estimate_parasitics -placement
+
+# Pad the register file's cells once the ties are shared. The legalizer keeps padding by instance,
+# and a tie destroyed after its padding was set crashed it (signal 11 in checkPadding, trial S2).
+set_placement_padding -instances [get_cells u_register_file/*] \
+  -left $::env(REGISTER_FILE_PAD) -right $::env(REGISTER_FILE_PAD)
 
 # Repair slew, capacitance and fanout, then legalize
 repair_design -slew_margin 10 -cap_margin 10
