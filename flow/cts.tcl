@@ -22,7 +22,8 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
   -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
+  {*}[expr {$::env(CTS_DUMMY_LOADS) ? "" : "-dont_use_dummy_load"}]
 
 # The SRAM column blocks Metal1 to Metal4 and leaves only horizontal Metal5 above it, so each
 # channel opens only to the west, and a clock net between two channels goes out of one channel's
@@ -167,6 +168,60 @@ proc buffer_far_clock_sinks {reach diameter master} {
 }
 set far [buffer_far_clock_sinks [dbu $::env(CTS_SINK_REACH)] [dbu $::env(CTS_CLUSTER_DIAMETER)] $::env(CTS_SINK_BUFFER)]
 layout_log "$far sink buffers beside register clock pins more than $::env(CTS_SINK_REACH) um from their clock driver"
+
+# Size down the tree's last level where it drives registers alone
+# The tree builder clusters sinks under sink buffers only on the ungated trees. Under each clock
+# gate it drove the registers from inner buffers (sg13g2_buf_8), and trial S1's 104 gates took the
+# tree from 1,928 cells and 40,641 um2 (run R2) to 2,300 cells and 52,953 um2, 2,157 of them
+# sg13g2_buf_8. A buffer that drives at most a cluster's registers within the cluster's span gets
+# the sink buffer's cell.
+proc downsize_register_drivers {tree_master sink_master cluster span} {
+  set block [ord::get_db_block]
+  set sink [[ord::get_db] findMaster $sink_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $tree_master} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] - 1 > $cluster} {
+      continue
+    }
+    lassign [[$inst findITerm X] getAvgXY] - x0 y0
+    set x1 $x0
+    set y1 $y0
+    set registers 1
+    foreach iterm $loads {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} {
+        set registers 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+    if {!$registers || ($x1 - $x0) + ($y1 - $y0) > $span} {
+      continue
+    }
+    if {![$inst swapMaster $sink]} {
+      fail "cannot swap [$inst getName] to $sink_master"
+    }
+    incr count
+  }
+  return $count
+}
+set downsized [downsize_register_drivers $::env(CTS_TREE_BUFFER) $::env(CTS_SINK_BUFFER) \
+  $::env(CTS_CLUSTER_SIZE) [dbu [expr {2 * $::env(CTS_CLUSTER_DIAMETER)}]]]
+layout_log "$downsized tree buffers that drive only registers set to $::env(CTS_SINK_BUFFER)"
 
 # Split every clock net over 8 loads into groups of 8 behind buffers of their own. The tree
 # builder leaves the root of a small gated branch driving all its sinks (16 on one history gate).

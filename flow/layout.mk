@@ -95,6 +95,9 @@ CTS_SINK_BUFFER ?= sg13g2_buf_4
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 100
+# Dummy loads that the tree builder adds for balance (1) or none (0). Run R2's tree held 385 of
+# them, 3,538 um2 drawing 0.574 mW at 120 MHz, and trial S1's 369.
+CTS_DUMMY_LOADS ?= 0
 # Register clock pins further than this from their clock net's driver, in um (Manhattan), get a
 # sink buffer beside them (buffer_far_clock_sinks in flow/cts.tcl). Run P12's worst register file
 # clock pins lay 241 to 321 um from their drivers and saw 144 to 149 ps at the typical corner,
@@ -226,7 +229,8 @@ $(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb flow/lib/trees
 # The tree's settings reach only this stage, so that a change to them leaves the earlier stages' stamps
 CTS_ENV = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_BUFFER=$(CTS_TREE_BUFFER) CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
-  CTS_SINK_REACH=$(CTS_SINK_REACH) LANE_CLOCK_DELAY_STAGES=$(LANE_CLOCK_DELAY_STAGES)
+  CTS_SINK_REACH=$(CTS_SINK_REACH) LANE_CLOCK_DELAY_STAGES=$(LANE_CLOCK_DELAY_STAGES) \
+  CTS_DUMMY_LOADS=$(CTS_DUMMY_LOADS)
 $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,cts,$(CTS_ENV)))
 
 # Routing

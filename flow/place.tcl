@@ -261,6 +261,22 @@ foreach prefix $trees {
     $prefix $shortest $longest $setup $hold]
 }
 
+# Release the trees to the later stages, which add only what a violation calls for: antenna
+# diodes, which the route's repair cannot connect to a dont_touch net (ODB-0373 at trial S2's
+# global route), and hold delay at the reset trees' far ends (design review P11)
+set released 0
+foreach inst [$block getInsts] {
+  foreach prefix $trees {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      [[$inst findITerm X] getNet] setDoNotTouch 0
+      incr released
+      break
+    }
+  }
+}
+layout_log "$released tree buffers and their nets released to the later repairs"
+
 # Estimate static drop on each rail at the fast corner, where the cells draw the most current,
 # fed over the whole TopMetal1 pins as sign-off feeds them. Use a flat toggle rate of 20%: the
 # activities that STA propagates from the inputs exceed 1 in the XOR trees and put hot spots of
