@@ -190,6 +190,15 @@ load_stage 2_2_stitched
 set block [ord::get_db_block]
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# Note where the spare groups were placed. The first legalization moved the groups in the gain
+# channel up to 330 um east, out of reach of the channel's registers (trial S4).
+set spare_sites {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_sites $inst [$inst getLocation]
+  }
+}
+
 # Drive the unused reset pins and other constant inputs from shared ties, up to eight pins in a
 # square of TIE_SQUARE um to a tie. One tie per pin (4,320 ties) made a tenth of the placed cells,
 # and 20 um squares still left 2,006 ties, most of them among the register file's entries, which
@@ -240,6 +249,18 @@ estimate_parasitics -placement
 # Repair setup across both corners with the SDC's derates and uncertainty, with a margin for the
 # routed wires, which read several tenths of a ns slower at global route than these estimates
 repair_setup $::env(PLACE_SETUP_MARGIN)
+
+# Put the spares back where they were placed, and legalize them among the legal cells around
+set restored 0
+foreach {inst site} $spare_sites {
+  lassign $site x y
+  lassign [$inst getLocation] now_x now_y
+  if {abs($now_x - $x) + abs($now_y - $y) > [dbu 10.0]} {
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+layout_log "$restored spare cells put back at their sites"
 legalize
 optimize_mirroring
 
