@@ -568,6 +568,9 @@ recovery timing, and spare groups in the channels' fences.
        share a gate; the lanes' late clock derived again; changes judged at the clock tree with
        propagated clocks.
      - The clock tree stage's setup by class at the slow corner; sign-off timing at both grades.
+       The lanes took one gate for the multiplier and one for the adder. Trial S4: -0.549 ns after
+       the clock tree and -0.134 ns at global route at 130 MHz, against run R2's -0.533 and -0.776 ns
+       (``runs/s_power_trials.rst``); sign-off still to come.
    * - P10
      - Hold at the fast corner on paths without logic between flops behind different gates, and
        at the SRAM capture registers behind a new gate.
@@ -579,8 +582,8 @@ recovery timing, and spare groups in the channels' fences.
      - A fast designed reset tree fails removal at registers with a late clock, and with the
        resizer kept off the tree nothing can repair it.
      - medium
-     - Hold repair may add delay at the trees' roots, and the designed reset buffers are not sized
-       up.
+     - The trees are released to the later stages after placement, so hold repair may add delay,
+       and the designed reset buffers are not sized up.
      - Removal and hold at the clock tree stage at the fast corner; sign-off timing in both modes.
    * - P12
      - The fanout limit of 8 sets a floor of about 900 scan-enable and 280 reset buffers, so the
@@ -588,7 +591,9 @@ recovery timing, and spare groups in the channels' fences.
      - medium
      - The area sheet is redone from run R2's buffer types, and the area is measured at the clock
        tree stage and global route.
-     - ``make cell-classes`` at the clock tree stage and on the final database.
+     - Trials S1 to S4 (``runs/s_power_trials.rst``): 5,419 um2 above run R2 at global route after
+       the tree's last level was sized down; the area goal is open. ``make cell-classes`` on the
+       final database still to come.
    * - P13
      - The group of registers with an enable held flops that cannot be gated (host fields that load
        in every idle cycle, flops that follow the ``aclk`` side, counters, output port registers)
@@ -606,17 +611,18 @@ recovery timing, and spare groups in the channels' fences.
      - Spares made after stitching are in no chain, the flow's tie sharing removes each group's own
        tie cell, and later repair may resize the spare flops.
      - medium
-     - Spares made before stitching; tie sharing and reset sizing skip them; every spare is
-       ``dont_touch``.
+     - Spares made before stitching; tie sharing skips them; the combinational spares are
+       ``dont_touch``; the spare flops stay free for the tree builder, which stops on a
+       ``dont_touch`` flop; placement puts the spares back at their sites before its last
+       legalization, since the first moved a channel's groups up to 330 um (trial S4).
      - ``make check-spares`` after the placement, clock tree, route, ECO and finish stages;
        ``make check-scan-shift``.
    * - P16
      - 40 groups cannot place a group within 150 um of every register; every spare flop is on
        ``clk``, while the AXI-Lite front end runs on ``aclk``.
      - low
-     - The group count follows the distance rule (about 60 groups). The AXI-Lite side's change, if
-       one comes, uses a ``clk`` spare only through a new synchronizer, so ``aclk`` spares are
-       listed as a known gap.
+     - The group count follows the distance rule (64 groups in trial S2). Every spare flop is on
+       ``clk``; a change on the ``aclk`` side has no spare flop of its own clock, which stays open.
      - ``make check-spares`` (count, mix, distance).
    * - P17
      - The locked bench compares results with the model, so it misses a dropped load that shows

@@ -1093,10 +1093,12 @@ tree saves area, not power. The library's fanout limit of 8 sets the floor: the 
 about 900 buffers in four levels and the resets about 280. After global placement the flow
 clusters each net's sinks by position into groups of at most eight, puts a buffer at each
 cluster's centre, builds the levels above in the same way, and keeps the resizer's
-``repair_design`` off these nets. The reset trees meet recovery with about 5 ns to spare, but a
-fast tree can fail removal at registers whose clock arrives late (gated and late-clocked
-registers), so hold repair may still add delay at the trees' roots, and the reset buffers are not
-sized up. The trees save about 1,800 um2 on the scan enable and about 5,000 um2 on the resets.
+``repair_design`` off these nets during placement. The reset trees meet recovery with about 5 ns to
+spare, but a fast tree can fail removal at registers whose clock arrives late (gated and
+late-clocked registers), so the trees are released to the later stages after placement, where
+hold repair may add delay and antenna repair may add diodes, and the reset buffers are not sized
+up. Trial S2 built 937 scan-enable and 300 reset buffers, with 0.98 ns of removal slack on the
+``clk`` reset at placement (``runs/s_power_trials.rst``).
 
 Spare cells
 -----------
@@ -1109,7 +1111,9 @@ one, and every routed change so far needed antenna repair) and the mix of releas
 inverters, two-input NAND and NOR, AND-OR and multiplexer cells, buffers and a scan flop. The
 groups are denser in the west and south-west, where the sample port and control registers took
 199 of release 1.1's 224 ECO cells. Inputs are tied to the group's own tie cell, outputs are
-open, and the instance names begin with ``spare_``. Every spare is ``dont_touch``, and the
+open, and the instance names begin with ``spare_``. The legalizer moved the groups of the gain
+channel up to 330 um (trial S4), so placement puts every spare back at its site before the last
+legalization. Every combinational spare is ``dont_touch``, and the
 sharing of tie cells and the sizing of reset buffers leave them alone. The spare flops are
 clocked from ``clk``, left to the tree builder, have their reset tied inactive and are stitched
 into the scan chains with their data inputs tied, so that a change using one keeps full scan.
@@ -1131,8 +1135,12 @@ hold buffers on the gated branches              not known
 ==============================================  ===============
 
 The sheet does not close on these estimates alone, so the area is measured at the clock tree
-stage and at global route against run R2's classes, and the repair and sizing of the flow are the
-reserve.
+stage and at global route against run R2's. The gates cost more tree than planned: under a clock
+gate the tree builder drives the registers from inner buffers, and trial S1's tree grew from
+40,641 to 52,953 um2. The flow now sizes a tree buffer that drives at most eight registers within
+120 um down to the sink buffer and leaves out the dummy loads, which brought trial S4 to 831,690
+um2 at global route, 5,419 um2 above run R2. The remaining gap is the hold buffers (736 against
+643 cells at the clock tree) and the larger tree, and it is open.
 
 Verification
 ------------

@@ -7,8 +7,10 @@ corrections, and multiplies the estimate by linear-quadratic gains looked up by 
 the drive correction. Arithmetic is IEEE binary32 on two multiply-add lanes, a reciprocal unit and a
 32-entry register file, stepped by a generated schedule, and every result is bit-exact against the
 Python model. The block `kenmare_kf` is a flat hard block on IHP SG13G2 at 120 MHz with five kit
-SRAMs. Release 2.0, at the head of the repository, adds a 130 MHz speed grade (`kenmare_kf_130`)
-of the same block, and one layout is signed off at both frequencies.
+SRAMs. Release 2.0 adds a 130 MHz speed grade (`kenmare_kf_130`) of the same block, and one
+layout is signed off at both frequencies. The head of the repository holds release 2.1, which
+takes power back by clock gating and adds spare cells for a metal-only ECO; it is not signed off
+yet (see Release 2.1 below).
 
 ![layout](runs/layout_2_0.png)
 
@@ -23,8 +25,8 @@ make and not changed during the run (`runs/r2_release_2_0.rst`). It built releas
 to GDS in 212 minutes and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
 checks passed each, and every own check and `make check-views` passed. `signoff run --release` on
 run R2's database read SIGNOFF PASS for both configurations, 31 checks each, with both planted
-faults caught (`runs/release_2_0.rst`). The commits after 8c78ad2 change only the
-records, the README, the documents and the script of `make repair-nets`.
+faults caught (`runs/release_2_0.rst`). The commits after 8c78ad2 hold release 2.1's records,
+RTL, flow and checks; release 2.0 is built from its own commit with its locked files.
 
 Releases 1.0 (commit 20e3ac1, tag v1.0) and 1.1 (commit 98aa9e3, tag v1.1) were signed off by run
 P19 (`runs/p19_release_1_1.rst`) and by their `--release` runs (`runs/release.rst`,
@@ -46,6 +48,34 @@ cycle-level behaviour are release 1.1's (`doc/plan.rst`, Speed grade 130 MHz). H
 - The grade was judged at placement, clock tree and global route in trials T1 to T5, and trial T4
   was routed and checked (`runs/t_grade_trials.rst`). Its checks led to the clock tree's wider
   margins on the fast SRAM lead and the `clk` to `aclk` balance, which run R2 carries.
+
+## Release 2.1 (not signed off)
+
+Release 2.1 is release 2.0 with less power at both grades and spare cells in the base layers,
+in the same slot: outline, pins, pin order, memories, function and port-visible cycles
+(`doc/plan.rst`, Power recovery and spare cells). Its goals are in both sign-off configurations:
+power at most 44.4 mW at 120 MHz and 48.1 mW at 130 MHz (93% of run R2's), standard-cell area at
+most 832,073 um2, setup at least +0.10 ns at 130 MHz and hold at least +0.02 ns at the fast corner.
+Until one `make signoff` reads SIGNOFF PASS for both with these goals, release 2.0 stays the
+signed-off release.
+
+- Run R2's power by unit and class (`runs/r2_power.rst`): 20.3 of 47.7 mW at 120 MHz was drawn by
+  the 3,543 flops clocked in every cycle, and 14.0 mW by the clock network.
+- The RTL gates 41 more register groups with registered enables: SRAM capture and read data, lane
+  stages, read selects and addresses, configuration registers, host staging, counters and the
+  reciprocal (104 gates, 6,303 flops). The locked bench, coverage and mutants pass (26 of 30 and
+  19 of 20, survivors 8, 10, 14, 19 and 101; `tests/formal/run` proves 8, 10, 19 and 101 change no
+  output), and `make test-equivalence` runs the locked bench against release 2.0's RTL beside it
+  with no difference at the ports in 610,994 `clk` cycles.
+- The flow builds the scan-enable and reset trees (1,237 buffers against the resizer's 1,485) and
+  places 64 spare groups of 10 cells (640 cells, 8,941 um2) after global placement, stitched into
+  the chains; `make check-spares` checks them.
+- Trials S1 to S5 (`runs/s_power_trials.rst`) reach global route with -0.134 ns on 18 endpoints at
+  130 MHz (run R2: -0.776 ns on 88) and an estimated 39.4 mW at 120 MHz against the same estimate's
+  58.5 mW on run R2's database. The area stands 5,419 um2 above run R2's at global route, so the
+  area goal is open. No trial was routed in detail.
+- The review of the plan (`doc/design_review.rst`, Release 2.1 power recovery review) found
+  cases P1 to P17.
 
 **RTL changes.** Release 1.0's RTL was frozen at commit 5a072c2. Every RTL change since names its
 reason in its commit: the release 1.1 change request, then run G1 and the grade's review cases.
@@ -98,13 +128,14 @@ Open items and weaknesses:
   +0.602 ns at 120 MHz; hold +0.027 ns at the fast corner, inside the control registers. The
   clock tree of run R2 came out 0.4 ns longer than trial T4's at the slow corner before its root
   delays, and the grade's margins move with each placement (the lanes' M2 stage by up to 0.5 ns).
-- The scan enable and reset nets are still distributed by the resizer (1,124 and 361 repair
-  buffers in run R2), not by designed trees; the register copies halved the select nets' repair
-  buffers (2,159 to 1,085, `make repair-nets`).
+- Release 2.0's scan enable and reset nets are distributed by the resizer (1,124 and 361 repair
+  buffers in run R2); the head builds designed trees, not yet signed off. The register copies
+  halved the select nets' repair buffers (2,159 to 1,085, `make repair-nets`).
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
-  the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Whether detailed routing
-  repeats at 12 threads was not run, so it is open.
+  the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Run R2's global route
+  database routed a second time at 12 threads gave a byte-identical DEF
+  (`runs/s_power_trials.rst`).
 - Release 2.0's starting utilization is 54.8% in release 1.0's core as synthesized (54.0% as the
   floorplan check counts it, within its 2 points), against the 53% of the specification's outline,
   because the select copies add 766 flops (design review case G10). The floorplan check now counts
@@ -133,7 +164,9 @@ and the `signoff` command, which is the project's sign-off. Nothing is fetched f
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model and schedule checks with the pinned cycle timing, unit benches, the equivalence proofs of the two surviving mutants and of the drive converter, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at 130 MHz, the flow through scan stitching with the grade's constraints and its checks (register copies, floorplan, channels and fences, scan chains), the scan shift simulation and `signoff run --early` for both grades |
+| `make test` | the test command that CI runs: model and schedule checks with the pinned cycle timing, unit benches, the formal proofs of the surviving mutants, the gates and the drive converter, the locked bench against release 2.0's RTL (`make test-equivalence`), the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at 130 MHz, the flow through scan stitching with the grade's constraints and its checks (register copies, floorplan, channels and fences, scan chains), the scan shift simulation, `signoff run --early` for both grades and the spare check on the stitched database |
+| `make test-equivalence` | the locked bench's ten runs against a wrapper that holds release 2.0's RTL (commit 8c78ad2) beside the head's, failing on any difference at the ports in any `clk` or `aclk` cycle |
+| `make power-estimate` | the workload power of an unfinished database (`POWER_ODB`, `POWER_GRADE=120` or `130`) from the RTL's activity over the workload window, by sign-off's classes and by unit; an estimate for judging changes, not a sign-off figure |
 | `make synth` | synthesis into `build/synth/kenmare_kf.v` |
 | `make place`, `make cts`, `make route`, `make finish` | the layout stages, each saved as a database in `build/layout/` |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, netlist, Liberty and SPEF at the slow, typical and fast corners, and SDC for each mode, corner and grade (`kenmare_kf.*.sdc` at 120 MHz, `kenmare_kf_130.*.sdc` at 130 MHz) |
@@ -141,7 +174,7 @@ and the `signoff` command, which is the project's sign-off. Nothing is fetched f
 | `make cell-classes` | the placed cells of the final database by class (synthesized, scan, tree, scan and reset trees, hold, repair, ports, ties, diodes, spares) against synthesis |
 | `make repair-nets` | the repair buffers of the final database by the net they distribute (scan enable, resets, register file selects, clock gate enables, other), and the buffers of the designed scan enable and reset trees |
 | `make check-spares` | the spare groups of the final database (or of `SPARES_ODB`): at least 320 cells in 40 groups of 8 or more, each with its tie, diode and mix, and every register within 150 um (straight line) of a group's centre |
-| `make signoff` | builds release 2.0 from the RTL to GDS once and signs off the final database at both grades side by side (`signoff/kenmare_kf_130.toml`, `signoff/kenmare_kf.toml`), with the views and the project's own checks (hours) |
+| `make signoff` | builds the head (release 2.1) from the RTL to GDS once and signs off the final database at both grades side by side (`signoff/kenmare_kf_130.toml`, `signoff/kenmare_kf.toml`), with the views and the project's own checks (hours) |
 | `make signoff-checks` | the project's own checks on the final database alone, after a `signoff run` (they read its parasitics) |
 | `make model` | regenerates the test vectors and the schedule ROM from the model |
 | `make check-copies` | counts the register copies of the select nets in the synthesized netlist |
@@ -154,7 +187,7 @@ never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL of release 2.0, one module per file; `kf_schedule_rom.sv` is generated by `model/schedule.py` |
+| `rtl/` | the SystemVerilog RTL of release 2.1, one module per file; `kf_schedule_rom.sv` is generated by `model/schedule.py` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the update graph, the scheduler and the vector generator |
 | `tests/unit/`, `tests/cases/` | unit benches of the arithmetic and the generated vectors |
