@@ -591,8 +591,8 @@ recovery timing, and spare groups in the channels' fences.
      - medium
      - The area sheet is redone from run R2's buffer types, and the area is measured at the clock
        tree stage and global route.
-     - Trials S1 to S4 (``runs/s_power_trials.rst``): 5,419 um2 above run R2 at global route after
-       the tree's last level was sized down; the area goal is open. ``make cell-classes`` on the
+     - Trials S1 to S6 (``runs/s_power_trials.rst``): 3,206 um2 above run R2 at global route after
+       the tree's last level was sized down (trial S6); the area goal is open. ``make cell-classes`` on the
        final database still to come.
    * - P13
      - The group of registers with an enable held flops that cannot be gated (host fields that load

@@ -1138,9 +1138,9 @@ The sheet does not close on these estimates alone, so the area is measured at th
 stage and at global route against run R2's. The gates cost more tree than planned: under a clock
 gate the tree builder drives the registers from inner buffers, and trial S1's tree grew from
 40,641 to 52,953 um2. The flow now sizes a tree buffer that drives at most eight registers within
-120 um down to the sink buffer and leaves out the dummy loads, which brought trial S4 to 831,690
-um2 at global route, 5,419 um2 above run R2. The remaining gap is the hold buffers (736 against
-643 cells at the clock tree) and the larger tree, and it is open.
+240 um down to the sink buffer and leaves out the dummy loads, which brought trial S6 to 829,477
+um2 at global route, 3,206 um2 above run R2. The remaining gap is the hold buffers (721 against
+643 cells at the clock tree) and the larger tree (43,116 against 40,641 um2), and it is open.
 
 Verification
 ------------

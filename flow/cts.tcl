@@ -173,8 +173,8 @@ layout_log "$far sink buffers beside register clock pins more than $::env(CTS_SI
 # The tree builder clusters sinks under sink buffers only on the ungated trees. Under each clock
 # gate it drove the registers from inner buffers (sg13g2_buf_8), and trial S1's 104 gates took the
 # tree from 1,928 cells and 40,641 um2 (run R2) to 2,300 cells and 52,953 um2, 2,157 of them
-# sg13g2_buf_8. A buffer that drives at most a cluster's registers within the cluster's span gets
-# the sink buffer's cell.
+# sg13g2_buf_8. A buffer that drives at most a cluster's registers within CTS_DOWNSIZE_SPAN um
+# (half-perimeter, its own pin included) gets the sink buffer's cell.
 proc downsize_register_drivers {tree_master sink_master cluster span} {
   set block [ord::get_db_block]
   set sink [[ord::get_db] findMaster $sink_master]
@@ -220,7 +220,7 @@ proc downsize_register_drivers {tree_master sink_master cluster span} {
   return $count
 }
 set downsized [downsize_register_drivers $::env(CTS_TREE_BUFFER) $::env(CTS_SINK_BUFFER) \
-  $::env(CTS_CLUSTER_SIZE) [dbu [expr {2 * $::env(CTS_CLUSTER_DIAMETER)}]]]
+  $::env(CTS_CLUSTER_SIZE) [dbu $::env(CTS_DOWNSIZE_SPAN)]]
 layout_log "$downsized tree buffers that drive only registers set to $::env(CTS_SINK_BUFFER)"
 
 # Split every clock net over 8 loads into groups of 8 behind buffers of their own. The tree

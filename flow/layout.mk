@@ -98,6 +98,11 @@ CTS_BUF_DISTANCE ?= 100
 # Dummy loads that the tree builder adds for balance (1) or none (0). Run R2's tree held 385 of
 # them, 3,538 um2 drawing 0.574 mW at 120 MHz, and trial S1's 369.
 CTS_DUMMY_LOADS ?= 0
+# Half-perimeter, in um, within which a tree buffer that drives only registers, at most
+# CTS_CLUSTER_SIZE of them, is sized down to CTS_SINK_BUFFER. From one placement, 120 um sized
+# 844 buffers down (trial S5: -0.474 ns after the tree, 831,913 um2 at global route) and 240 um
+# 1,104 (trial S6: -0.436 ns, 829,477 um2, -0.164 ns at global route).
+CTS_DOWNSIZE_SPAN ?= 240
 # Register clock pins further than this from their clock net's driver, in um (Manhattan), get a
 # sink buffer beside them (buffer_far_clock_sinks in flow/cts.tcl). Run P12's worst register file
 # clock pins lay 241 to 321 um from their drivers and saw 144 to 149 ps at the typical corner,
@@ -230,7 +235,7 @@ $(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb flow/lib/trees
 CTS_ENV = CTS_BUFFERS='$(CTS_BUFFERS)' CTS_TREE_BUFFER=$(CTS_TREE_BUFFER) CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
   CTS_SINK_REACH=$(CTS_SINK_REACH) LANE_CLOCK_DELAY_STAGES=$(LANE_CLOCK_DELAY_STAGES) \
-  CTS_DUMMY_LOADS=$(CTS_DUMMY_LOADS)
+  CTS_DUMMY_LOADS=$(CTS_DUMMY_LOADS) CTS_DOWNSIZE_SPAN=$(CTS_DOWNSIZE_SPAN)
 $(eval $(call layout_stage,3_cts,$(LAYOUT_DIR)/2_place.odb flow/lib/clocks.tcl,cts,$(CTS_ENV)))
 
 # Routing

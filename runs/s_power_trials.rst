@@ -38,7 +38,10 @@ Trials
      - the trees released after placement, S3a's clock tree; to global route
    * - S5
      - bc75c2c, S4's stitched database
-     - the spares put back at their sites before the last legalization
+     - the spares put back at their sites before the last legalization; to global route
+   * - S6
+     - working tree, S5's placement
+     - the tree's last level sized down within 240 um instead of 120 um; to global route
 
 Stages
 ------
@@ -64,6 +67,15 @@ The flow's own lines, slow / fast corner, with the 130 MHz constraints:
    S4  global route, final setup: WNS -0.134 / 1.571 ns, TNS -0.83 / 0.00 ns, 18 failing endpoints
    S4  global route, final hold: WNS -0.073 / -0.011 ns, TNS -0.09 / -0.02 ns, 2 failing endpoints
    S5  198 spare cells put back at their sites
+   S5  844 tree buffers that drive only registers set to sg13g2_buf_4
+   S5  clock tree: setup slack -0.474 ns, hold slack 0.041 ns
+   S5  global route, final setup: WNS -0.236 / 1.586 ns, TNS -2.70 / 0.00 ns, 41 failing endpoints
+   S5  global route, final hold: WNS 0.060 / 0.005 ns, TNS 0.00 / 0.00 ns, 0 failing endpoints
+   S6  1104 tree buffers that drive only registers set to sg13g2_buf_4
+   S6  clock tree: setup slack -0.436 ns, hold slack 0.040 ns
+   S6  global route: 37.72% of the derated capacity, overflow 0, 5015750 um of wire
+   S6  global route, final setup: WNS -0.164 / 1.636 ns, TNS -1.04 / 0.00 ns, 25 failing endpoints
+   S6  global route, final hold: WNS 0.083 / -0.046 ns, TNS 0.00 / -0.09 ns, 6 failing endpoints
 
 Run R2 read -0.597 ns at placement, -0.533 ns after the clock tree and -0.776 ns on 88 endpoints
 at global route, and closed at +0.153 ns after detailed routing and the ECO rounds. Trial S4's
@@ -100,9 +112,13 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - S1
      - S2
      - S3a / S4
+     - S5
+     - S6
    * - placement
      - 759,807
      - 762,043
+     - 762,547
+     - 762,547
      - 762,547
      - 762,547
    * - clock tree
@@ -110,21 +126,27 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - 837,226
      - 838,852
      - 828,484
+     - 828,439
+     - 826,236
    * - global route
      - 826,271
      - 839,833
      -
      - 831,690
+     - 831,913
+     - 829,477
    * - final
      - 832,073
      -
      -
      -
+     -
+     -
 
-S4 stands 5,419 um2 above run R2 at global route. Run R2's detailed route and ECO rounds added
-5,802 um2; S4 starts them from far less failing timing, but if they add as much, the final
-database would hold about 837,500 um2 against the goal of 832,073 um2. The area goal is therefore
-open. The designed trees (1,237 buffers against 1,485), the tie squares (808 shared ties against 1,086)
+S6, with the last level sized down within 240 um (now the flow's setting), stands 3,206 um2 above
+run R2 at global route. Run R2's detailed route and ECO rounds added 5,802 um2; S6 starts them
+from far less failing timing, but if they add as much, the final database would hold about
+835,300 um2 against the goal of 832,073 um2. The area goal is therefore open. The designed trees (1,237 buffers against 1,485), the tie squares (808 shared ties against 1,086)
 and the sized-down tree pay for the 64 spare groups (640 cells, 8,941 um2) and the gates, but not
 yet for the hold buffers, which the gated branches raised from 643 cells (10,877 um2) to 736
 (12,396 um2) at the clock tree, nor for the tree itself, still 2,307 cells and 45,407 um2 against
@@ -197,6 +219,6 @@ Not checked
 - No trial was routed in detail, so the routed timing, the ECO rounds' area, sign-off's power and
   its electrical, equivalence and structure checks on the spares and trees are not known for
   release 2.1.
-- S5 was checked at placement only when this record was written; its clock tree and global route
-  were still running.
+- S6's setting was judged on one placement only; the clock slew of its smaller leaf drivers passed
+  the clock tree stage's own check, and sign-off's slew check has not read it.
 - The power estimates are not sign-off's; the combinational class is read high.

@@ -70,10 +70,11 @@ signed-off release.
 - The flow builds the scan-enable and reset trees (1,237 buffers against the resizer's 1,485) and
   places 64 spare groups of 10 cells (640 cells, 8,941 um2) after global placement, stitched into
   the chains; `make check-spares` checks them.
-- Trials S1 to S5 (`runs/s_power_trials.rst`) reach global route with -0.134 ns on 18 endpoints at
-  130 MHz (run R2: -0.776 ns on 88) and an estimated 39.4 mW at 120 MHz against the same estimate's
-  58.5 mW on run R2's database. The area stands 5,419 um2 above run R2's at global route, so the
-  area goal is open. No trial was routed in detail.
+- Trials S1 to S6 (`runs/s_power_trials.rst`) reach global route with -0.134 to -0.236 ns at
+  130 MHz (trial S6, the flow's present settings: -0.164 ns on 25 endpoints; run R2: -0.776 ns on
+  88) and an estimated 39.4 mW at 120 MHz (trial S4) against the same estimate's 58.5 mW on run
+  R2's database. Trial S6's area stands 3,206 um2 above run R2's at global route, so the area goal
+  is open. No trial was routed in detail.
 - The review of the plan (`doc/design_review.rst`, Release 2.1 power recovery review) found
   cases P1 to P17.
 
