@@ -80,8 +80,8 @@ signed-off release.
 - Open: the area goal; a routed database, sign-off at both grades and the release's views,
   register file reports, cell classes and layout picture; the mutant check stands at its bar
   (26 of 30), and survivor 14 (a lost reset of `step_load_source`) has no proof; every spare flop
-  is on `clk`; `make test` took 25 minutes on a machine loaded by two layout trials, against about
-  20 minutes wanted.
+  is on `clk`; `make test` takes 25 minutes (CI on commit 4751de4, the machine otherwise idle),
+  against about 20 minutes wanted.
 
 **RTL changes.** Release 1.0's RTL was frozen at commit 5a072c2. Every RTL change since names its
 reason in its commit: the release 1.1 change request, then run G1 and the grade's review cases.
