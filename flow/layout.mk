@@ -19,6 +19,12 @@ MACRO_HALO ?= 4
 # Scan
 # Ports whose first flop is a synchronizer stage, which no chain may end on
 SCAN_ASYNC_PORTS ?= rst_n aresetn
+# Each chain goes from flop to nearest flop, counting a flop of another clock group (another clock
+# gate's output, or the lanes' late product and result registers) SCAN_GROUP_PENALTY um further
+# away than it lies; 0 orders the chain by placement alone, as a U in bands. On trial S6's clock
+# tree, 370 of the 713 hold delay cells sat on scan inputs, nearly all on hops between flops of
+# different clock gates, whose branches the tree leaves 0.17 to 0.47 ns apart at the fast corner.
+SCAN_GROUP_PENALTY ?= 40
 
 # Placement
 # Target density of global placement. The channels keep all logic but the SRAM buses out, which
@@ -227,7 +233,7 @@ SPARE_ENV = SPARE_CELLS='$(SPARE_CELLS)' SPARE_REACH=$(SPARE_REACH) SPARE_DENSE_
 TREE_ENV = TREE_CLUSTER_SIZE=$(TREE_CLUSTER_SIZE) TREE_CLUSTER_DIAMETER=$(TREE_CLUSTER_DIAMETER) \
   SCAN_ENABLE_TREE_BUFFERS='$(SCAN_ENABLE_TREE_BUFFERS)' RESET_TREE_BUFFERS='$(RESET_TREE_BUFFERS)' TIE_SQUARE=$(TIE_SQUARE)
 $(eval $(call layout_stage,2_1_global,$(LAYOUT_DIR)/1_floorplan.odb flow/lib/spares.tcl,place,PLACE_STEP=global $(SPARE_ENV)))
-$(eval $(call layout_stage,2_2_stitched,$(LAYOUT_DIR)/2_1_global.odb,scan,SCAN_STEP=stitch))
+$(eval $(call layout_stage,2_2_stitched,$(LAYOUT_DIR)/2_1_global.odb,scan,SCAN_STEP=stitch SCAN_GROUP_PENALTY=$(SCAN_GROUP_PENALTY)))
 $(eval $(call layout_stage,2_place,$(LAYOUT_DIR)/2_2_stitched.odb flow/lib/trees.tcl,place,PLACE_STEP=optimize $(TREE_ENV)))
 
 # Clock tree

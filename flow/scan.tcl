@@ -97,6 +97,22 @@ proc data_port {iterm} {
   }
 }
 
+# The clock group of a flop: the net on its clock pin, which is the clock gate's output for a
+# gated register, and for the lanes' product and result registers, which the clock tree stage
+# clocks later through sink buffers of their own (the same names as flow/cts.tcl's delay_sinks),
+# that net with a mark. Chain hops between groups cross clock branches whose arrivals the tree
+# does not balance: on trial S6's clock tree, 370 of the 713 hold delay cells sat on scan inputs,
+# nearly all between flops of different gates (0.17 to 0.47 ns of skew at the fast corner).
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set group [expr {$net eq "NULL" ? "" : [$net getName]}]
+  set name [$inst getName]
+  if {[regexp {^u_lane\\?\[[0-9]+\\?\]\.product\\?\[} $name] || [regexp {^lane_result\\?\[} $name]} {
+    append group " late"
+  }
+  return $group
+}
+
 # Sort the flops of each clock and find the synchronizer first stages
 set domains [dict create]
 set first_stages {}
@@ -110,7 +126,7 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is not clocked on the rising edge of a clock port"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $port [list $inst $x $y]
+  dict lappend domains $port [list $inst $x $y [clock_group $inst]]
   if {[data_port [$inst findITerm D]] in $async_ports} {
     lappend first_stages $inst
   }
@@ -137,13 +153,43 @@ proc order_slice {flops band} {
       set row [expr {[lindex $flop 2] / $band}]
       set x [lindex $flop 1]
       set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list [expr {$direction * $row}] $along [lindex $flop 0]]
+      lappend keyed [list [expr {$direction * $row}] $along $flop]
     }
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend ordered [lindex $entry 2]
     }
   }
-  return $ordered
+  set penalty [dbu $::env(SCAN_GROUP_PENALTY)]
+  if {$penalty <= 0} {
+    return [lmap flop $ordered {lindex $flop 0}]
+  }
+  # From the U's first flop, go each time to the nearest flop left (Manhattan), counting a flop of
+  # another clock group SCAN_GROUP_PENALTY um further away than it lies
+  set left [lrange $ordered 1 end]
+  set current [lindex $ordered 0]
+  set result [list [lindex $current 0]]
+  while {[llength $left] > 0} {
+    lassign $current - cx cy cgroup
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach flop $left {
+      lassign $flop - x y group
+      set cost [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$group ne $cgroup} {
+        incr cost $penalty
+      }
+      if {$best < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend result [lindex $current 0]
+  }
+  return $result
 }
 
 # Split a clock's flops into chains of equal length by x, then order each chain
@@ -250,6 +296,7 @@ foreach chain $chains {
   set source [port_net "scan_in\[$index\]"]
   set length 0.0
   set previous ""
+  set crossings 0
   foreach inst $chain {
     [$inst findITerm SCE] connect $enable
     [$inst findITerm SCD] connect $source
@@ -257,6 +304,9 @@ foreach chain $chains {
       lassign [$inst getLocation] x y
       lassign [$previous getLocation] px py
       set length [expr {$length + [microns [expr {abs($x - $px) + abs($y - $py)}]]}]
+      if {[clock_group $inst] ne [clock_group $previous]} {
+        incr crossings
+      }
     }
     set source [output_net $inst]
     set previous $inst
@@ -267,8 +317,8 @@ foreach chain $chains {
   foreach inst $chain {
     puts $report "  [$inst getName]"
   }
-  layout_log [format "chain %d on %s: %d flops, %.0f um between flops" \
-    $index $clock [llength $chain] $length]
+  layout_log [format "chain %d on %s: %d flops, %.0f um between flops, %d hops between clock groups" \
+    $index $clock [llength $chain] $length $crossings]
   incr index
 }
 close $report
