@@ -15,7 +15,7 @@ set classes {
   tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
                lane_clock_delay_*
                */clkbuf_* */clkload* */clock_sink_buffer_*}
-  hold        {hold* */hold*}
+  hold        {hold[0-9]* */hold[0-9]*}
   repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* eco_* */fanout* */wire* */load_slew*
                */split* */rebuffer* */max_cap* */place* */eco_*}
   ports       {input* output*}
