@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 export DESIGN_NAME DESIGN_JSON SYNTH_DIR SC_LIB_SLOW MACRO_LIBS_SLOW SYNTH_CLOCK_PS SYNTH_KEEP_MODULES \
   DONT_USE_CELLS TIEHI_CELL TIELO_CELL
 
-.PHONY: FORCE synth test signoff signoff-checks model views \
+.PHONY: FORCE synth test signoff signoff-checks model views spare-list \
   test-model test-schedule test-unit test-formal test-function test-flow test-early check-floorplan check-sram-inputs \
   check-scan-shift check-reset check-copies register-file-report check-sram-clock check-views cell-classes repair-nets layout-picture \
   check-spares power-estimate
@@ -94,6 +94,14 @@ check-spares: $(SPARES_ODB)
 	@echo "== spare cells in $(SPARES_ODB)"
 	env ODB=$(SPARES_ODB) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
 	  SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_LIMIT=$(SPARE_LIMIT) \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+# The spare cells of the final database for the integration notes, one row a cell (generated;
+# committed as runs/spares_2_1.tsv)
+SPARE_LIST ?= runs/spares_2_1.tsv
+spare-list: $(SPARES_ODB)
+	env ODB=$(SPARES_ODB) SPARE_LIST=$(SPARE_LIST) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) \
+	  SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_LIMIT=$(SPARE_LIMIT) \
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 check-reset:

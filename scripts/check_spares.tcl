@@ -191,6 +191,24 @@ if {$beyond > 0 || [llength $centres] == 0} {
   problem "[expr {[llength $centres] == 0 ? $registers : $beyond}] registers lie further than $SPARE_LIMIT um from every group"
 }
 
+# The list of the spares for a metal-only ECO, when SPARE_LIST names a file: each cell's group,
+# name, master, kind and lower-left corner in um, group by group
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  set list [open $::env(SPARE_LIST) w]
+  puts $list "# Spare cells of [file tail $odb], written by scripts/check_spares.tcl (make spare-list)"
+  puts $list "# group\tinstance\tmaster\tkind\tx_um\ty_um\torientation"
+  foreach group [lsort -integer [dict keys $groups]] {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $group]] {
+      lassign [$inst getLocation] x y
+      puts $list [join [list spare_g$group [$inst getName] [[$inst getMaster] getName] \
+        [kind_of [[$inst getMaster] getName]] [format %.3f [expr {double($x) / $dbu}]] \
+        [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]] "\t"]
+    }
+  }
+  close $list
+  puts "check_spares: wrote $::env(SPARE_LIST)"
+}
+
 if {$failures > 0} {
   puts "check_spares: FAIL ($failures problems)"
   exit 1
