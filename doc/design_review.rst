@@ -575,9 +575,12 @@ recovery timing, and spare groups in the channels' fences.
      - Hold at the fast corner on paths without logic between flops behind different gates, and
        at the SRAM capture registers behind a new gate.
      - medium
-     - Such stages share a gate; hold buffers are counted in the area.
+     - Such stages share a gate; hold buffers are counted in the area. Trial S6 showed the same
+       case on the scan paths: 370 of its 713 hold cells sat on scan inputs between flops of
+       different gates (0.17 to 0.47 ns of skew at the fast corner), so the chains keep a gate's
+       flops together (``SCAN_GROUP_PENALTY``, ea51049).
      - Hold at the clock tree stage; cell classes (hold, against run R2's 14,878 um2); sign-off
-       hold in both modes.
+       hold in both modes. Trial S7: 454 hold cells at the clock tree against S6's 739.
    * - P11
      - A fast designed reset tree fails removal at registers with a late clock, and with the
        resizer kept off the tree nothing can repair it.
@@ -591,9 +594,10 @@ recovery timing, and spare groups in the channels' fences.
      - medium
      - The area sheet is redone from run R2's buffer types, and the area is measured at the clock
        tree stage and global route.
-     - Trials S1 to S6 (``runs/s_power_trials.rst``): 3,206 um2 above run R2 at global route after
-       the tree's last level was sized down (trial S6); the area goal is open. ``make cell-classes`` on the
-       final database still to come.
+     - Trials S1 to S7 (``runs/s_power_trials.rst``): 3,206 um2 above run R2 at global route after
+       the tree's last level was sized down (trial S6), and 5,225 um2 less than S6 at the clock
+       tree with the chains kept by clock group (trial S7). ``make cell-classes`` on the final
+       database still to come.
    * - P13
      - The group of registers with an enable held flops that cannot be gated (host fields that load
        in every idle cycle, flops that follow the ``aclk`` side, counters, output port registers)

@@ -1139,8 +1139,17 @@ stage and at global route against run R2's. The gates cost more tree than planne
 gate the tree builder drives the registers from inner buffers, and trial S1's tree grew from
 40,641 to 52,953 um2. The flow now sizes a tree buffer that drives at most eight registers within
 240 um down to the sink buffer and leaves out the dummy loads, which brought trial S6 to 829,477
-um2 at global route, 3,206 um2 above run R2. The remaining gap is the hold buffers (721 against
-643 cells at the clock tree) and the larger tree (43,116 against 40,641 um2), and it is open.
+um2 at global route, 3,206 um2 above run R2. The remaining gap was the hold cells and the larger
+tree (43,116 against 40,641 um2).
+
+Most of S6's hold cells sat on scan inputs between flops of different clock gates, whose
+branches the tree leaves 0.17 to 0.47 ns apart at the fast corner. The chains followed placement
+alone, and in the interleaved tables of the sample port nearly every hop changed gate. The
+stitching now goes from each flop to the nearest one left and counts a flop of another clock
+group 40 um further away than it lies, which keeps a gate's flops together at 30% more chain
+wire: trial S7 came to 454 hold cells at the clock tree against S6's 739 and 821,011 um2 against
+826,236 um2, with the same setup and hold (``runs/s_power_trials.rst``, Scan order and hold).
+Test patterns follow the new chain order, which the scan chain report of the layout gives.
 
 Verification
 ------------

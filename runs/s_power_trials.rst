@@ -1,4 +1,4 @@
-Trials S1 to S5: release 2.1 at placement, clock tree and global route
+Trials S1 to S7: release 2.1 at placement, clock tree and global route
 =======================================================================
 
 Release 2.1's changes were judged at the clock tree stage and at global route, each trial on a
@@ -42,6 +42,10 @@ Trials
    * - S6
      - working tree, S5's placement
      - the tree's last level sized down within 240 um instead of 120 um; to global route
+   * - S7
+     - working tree, S4's global placement
+     - scan chains ordered nearest flop first with a 40 um penalty on a hop between clock
+       groups (ea51049); to the clock tree
 
 Stages
 ------
@@ -76,6 +80,10 @@ The flow's own lines, slow / fast corner, with the 130 MHz constraints:
    S6  global route: 37.72% of the derated capacity, overflow 0, 5015750 um of wire
    S6  global route, final setup: WNS -0.164 / 1.636 ns, TNS -1.04 / 0.00 ns, 25 failing endpoints
    S6  global route, final hold: WNS 0.083 / -0.046 ns, TNS 0.00 / -0.09 ns, 6 failing endpoints
+   S7  chain 0 on clk: 895 flops, 22211 um between flops, 202 hops between clock groups
+   S7  (chains 0 to 7: 137,476 um and 1,032 hops; S4's order: 105,521 um and 3,788 hops)
+   S7  placement: worst setup slack -0.057 ns, TNS -0.06 ns; 42369 cells, 761794 um2
+   S7  clock tree: setup slack -0.452 ns, hold slack 0.042 ns
 
 Run R2 read -0.597 ns at placement, -0.533 ns after the clock tree and -0.776 ns on 88 endpoints
 at global route, and closed at +0.153 ns after detailed routing and the ECO rounds. Trial S4's
@@ -114,6 +122,7 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - S3a / S4
      - S5
      - S6
+     - S7
    * - placement
      - 759,807
      - 762,043
@@ -121,6 +130,7 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - 762,547
      - 762,547
      - 762,547
+     - 761,794
    * - clock tree
      - 823,057
      - 837,226
@@ -128,6 +138,7 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - 828,484
      - 828,439
      - 826,236
+     - 821,011
    * - global route
      - 826,271
      - 839,833
@@ -135,8 +146,10 @@ back (S3a), and a tree of ``sg13g2_buf_4`` throughout (S3b) cost 0.38 ns of setu
      - 831,690
      - 831,913
      - 829,477
+     -
    * - final
      - 832,073
+     -
      -
      -
      -
@@ -151,6 +164,35 @@ and the sized-down tree pay for the 64 spare groups (640 cells, 8,941 um2) and t
 yet for the hold buffers, which the gated branches raised from 643 cells (10,877 um2) to 736
 (12,396 um2) at the clock tree, nor for the tree itself, still 2,307 cells and 45,407 um2 against
 run R2's 40,641 um2.
+
+Scan order and hold (S7)
+------------------------
+
+On S6's clock tree, 370 of the 713 hold delay cells (``sg13g2_dlygate4sd3_1``) drove a scan input,
+most of them in the sample port's tables (102), the history memory's staging and capture
+registers (77) and the resonance port's pairs (28). A script that followed each delay cell to its
+launching and capturing flops and timed 67 of those pairs at the fast corner (OpenSTA on S6's
+``3_cts.odb`` with propagated clocks; not committed) found the two flops on different clock
+gates, or one gated and one not, in every pair, with the capture clock 0.17 to 0.47 ns after the
+launch clock (mean 0.25 ns). The tree balances the registers of one gate well, but not one gate's
+branch against another's. The chains followed placement alone (a U in 15 um bands), so in the
+sample port's tables, whose eight entries lie interleaved, nearly every hop changed gate: S4's
+chains made 3,788 hops between clock groups.
+
+The stitching now goes from each flop to the nearest flop left, counting a flop of another clock
+group (another gate's output, or the lanes' late product and result registers) 40 um further
+away than it lies (``SCAN_GROUP_PENALTY``, ea51049). On S4's global placement, penalties of 20,
+40 and 80 um gave 1,725, 1,032 and 657 hops between groups for 118, 137 and 154 mm of chain wire
+(S4: 106 mm); 40 um was taken. Trial S7 carried that placement through the flow's placement and
+clock tree: 454 hold delay cells against 739 (7,414 against 12,068 um2) and 821,011 um2 of cells
+against S6's 826,236 um2, with the same setup (-0.452 ns against -0.436 ns) and hold (+0.042 ns).
+The other classes moved by less than 600 um2 (``make cell-classes`` on both clock tree databases).
+S7 was not carried to global route; the closing run at ea51049 and later is the first to route it.
+
+The hold class of ``make cell-classes`` counted the RTL's eight ``hold[0..7]`` registers among the
+resizer's hold cells until b885da1; the figures of S7 and S6 in this section are with the fixed
+class, and those of the earlier sections and of run R2 without it (8 ``sg13g2_sdfrbpq_1``,
+508 um2, counted as hold instead of synthesized).
 
 Power
 -----
