@@ -140,14 +140,18 @@ check-views:
 
 # Layout picture by unit, with the cells named in LAYOUT_HIGHLIGHT drawn on top
 LAYOUT_PICTURE ?= $(CHECK_DIR)/layout.png
-LAYOUT_TITLE ?= $(DESIGN_NAME) release 2.0
+LAYOUT_TITLE ?= $(DESIGN_NAME) release 2.1
 LAYOUT_HIGHLIGHT ?=
+# The spare cells are marked by their name's prefix
+LAYOUT_HIGHLIGHT_PREFIX ?= spare_
+LAYOUT_HIGHLIGHT_LABEL ?= spare cells
 layout-picture: $(FINAL_ODB)
 	@echo "== layout picture"
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
 	env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" python3 scripts/layout_picture.py \
 	  --def $(LAYOUT_DIR)/5_final.def --out $(LAYOUT_PICTURE) --title "$(LAYOUT_TITLE)" \
-	  $(if $(LAYOUT_HIGHLIGHT),--highlight $(LAYOUT_HIGHLIGHT))
+	  $(if $(LAYOUT_HIGHLIGHT),--highlight $(LAYOUT_HIGHLIGHT)) \
+	  $(if $(LAYOUT_HIGHLIGHT_PREFIX),--highlight-prefix $(LAYOUT_HIGHLIGHT_PREFIX) --highlight-label "$(LAYOUT_HIGHLIGHT_LABEL)")
 
 # Workload power estimate of an unfinished database, from the RTL's activity over the workload
 # run's power window, at the typical corner of the grade POWER_GRADE (120 or 130 MHz)

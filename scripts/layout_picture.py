@@ -350,7 +350,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", default="")
-    parser.add_argument("--highlight")
+    parser.add_argument("--highlight", help="a file of instance names to mark")
+    parser.add_argument("--highlight-prefix", help="mark every instance whose name starts with this")
+    parser.add_argument("--highlight-label", default="highlighted", help="the marks' name in the legend")
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
     started = time.monotonic()
@@ -388,6 +390,13 @@ def main():
             raise PictureError(f"{len(missing)} of {len(highlight)} highlighted instances are not in the DEF: "
                                + " ".join(missing[:5]) + (" ..." if len(missing) > 5 else ""))
         log(f"highlight {len(highlight)} instances from {args.highlight}")
+    if args.highlight_prefix:
+        named = [component[0] for component in design["components"]
+                 if component[0].startswith(args.highlight_prefix)]
+        if not named:
+            raise PictureError(f"no instance in the DEF starts with {args.highlight_prefix}")
+        highlight += named
+        log(f"highlight {len(named)} instances starting with {args.highlight_prefix}")
 
     # Classify the cells by unit
     cells = classify(design, macros)
@@ -504,7 +513,7 @@ def main():
     # Draw the legends under the die
     entries = [(color, label) for key, label, color in UNITS]
     if highlight:
-        entries.append((HIGHLIGHT_COLOR, f"highlighted ({len(highlight)})"))
+        entries.append((HIGHLIGHT_COLOR, f"{args.highlight_label} ({len(highlight)})"))
     top = bounds.bottom / 1000 - 50
     right = legend(canvas, text_layer, "cells", entries, die.left / 1000, top, 3)
     legend(canvas, text_layer, "pins", [(color, short) for _, short, _, color in PIN_GROUPS], right + 40, top, 2)
