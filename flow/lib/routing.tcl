@@ -120,7 +120,7 @@ proc detailed_route_checked {report} {
   # Take the figures of the finished route, which the router prints last
   set lengths [regexp -all -inline {Total wire length = ([0-9.]+) um} $text]
   set via_counts [regexp -all -inline {Total number of vias = ([0-9]+)} $text]
-  set iterations [regexp -all -inline {Start ([0-9]+)[a-z]+ optimization iteration} $text]
+  set iterations [regexp -all -inline {Start ([0-9]+)[a-z]+ [a-z ]*iteration} $text]
   if {[llength $lengths] == 0 || [llength $via_counts] == 0 || [llength $iterations] == 0} {
     fail "detailed route printed no wire length, via count or iteration"
   }
