@@ -14,12 +14,12 @@ set classes {
   {scan and reset trees} {scan_enable_tree_* reset_*_tree_*}
   tree        {clkbuf_* clkload* sram_clock_* clock_delay_* clock_split_* clock_trim_* clock_sink_buffer_* delaybuf_*
                lane_clock_delay_*
-               */clkbuf_* */clkload* */clock_sink_buffer_*}
+               */clkbuf_* */clkload* */clock_sink_buffer_* */delaybuf_*}
   hold        {hold[0-9]* */hold[0-9]*}
   repair      {fanout* wire* load_slew* split* rebuffer* max_cap* place* eco_* */fanout* */wire* */load_slew*
                */split* */rebuffer* */max_cap* */place* */eco_*}
   ports       {input* output*}
-  ties        {tie_shared_*}
+  ties        {tie_shared_* kenmare_kf kenmare_kf_[0-9]*}
   antenna     {ANTENNA_* */ANTENNA_*}
 }
 set scan_flop {sg13g2_sdf*}
