@@ -570,7 +570,8 @@ recovery timing, and spare groups in the channels' fences.
      - The clock tree stage's setup by class at the slow corner; sign-off timing at both grades.
        The lanes took one gate for the multiplier and one for the adder. Trial S4: -0.549 ns after
        the clock tree and -0.134 ns at global route at 130 MHz, against run R2's -0.533 and -0.776 ns
-       (``runs/s_power_trials.rst``); sign-off still to come.
+       (``runs/s_power_trials.rst``); run R4 at sign-off: +0.185 ns at 130 MHz and +0.727 ns at
+       120 MHz (``runs/r4_release_2_1.rst``).
    * - P10
      - Hold at the fast corner on paths without logic between flops behind different gates, and
        at the SRAM capture registers behind a new gate.
@@ -580,7 +581,8 @@ recovery timing, and spare groups in the channels' fences.
        different gates (0.17 to 0.47 ns of skew at the fast corner), so the chains keep a gate's
        flops together (``SCAN_GROUP_PENALTY``, ea51049).
      - Hold at the clock tree stage; cell classes (hold, against run R2's 14,878 um2); sign-off
-       hold in both modes. Trial S7: 454 hold cells at the clock tree against S6's 739.
+       hold in both modes. Trial S7: 454 hold cells at the clock tree against S6's 739. Run R4:
+       491 hold cells (8,018 um2) at sign-off, hold +0.050 ns (fast) in both modes.
    * - P11
      - A fast designed reset tree fails removal at registers with a late clock, and with the
        resizer kept off the tree nothing can repair it.
@@ -596,8 +598,8 @@ recovery timing, and spare groups in the channels' fences.
        tree stage and global route.
      - Trials S1 to S7 (``runs/s_power_trials.rst``): 3,206 um2 above run R2 at global route after
        the tree's last level was sized down (trial S6), and 5,225 um2 less than S6 at the clock
-       tree with the chains kept by clock group (trial S7). ``make cell-classes`` on the final
-       database still to come.
+       tree with the chains kept by clock group (trial S7). Run R4's final database: 829,092 um2
+       against the goal of 832,073 um2 (``make cell-classes``, ``runs/r4_release_2_1.rst``).
    * - P13
      - The group of registers with an enable held flops that cannot be gated (host fields that load
        in every idle cycle, flops that follow the ``aclk`` side, counters, output port registers)

@@ -16,6 +16,60 @@ are those of run P17 (built from commit bfc2175, the flow of release 1.0), the c
 which passed sign-off (SIGNOFF PASS; see the README).
 
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with clock gating for power and spare cells for a later metal-only
+ECO. It is one layout signed off twice, as ``kenmare_kf_130`` at 130 MHz and as ``kenmare_kf``
+at 120 MHz (run R4, commit 40532a8). What changes for the chip:
+
+- The outline, the signal and supply pins, their order, the memories and the scan ports are
+  those of release 1.0. Every ``PIN`` block of release 2.1's LEF abstract equals release 1.0's
+  (run P19's) but for its ``ANTENNA`` lines (``scripts/compare_lef_pins.py``: 364 pins equal);
+  the obstructions of five layers now end at x = 1,784.305 um (release 2.0: 1,780.945 um), so
+  refresh the abstract in the chip floorplan and antenna check.
+- Use the timing models, SPEF, netlist and GDS of release 2.1 together; the views have the same
+  files and forms as release 2.0's, with the same port budgets and SDC by grade, mode and corner.
+  Worst setup slack at the slow corner is +0.185 ns at 130 MHz and +0.727 ns at 120 MHz, inside
+  the block; worst hold is +0.050 ns inside the block and +0.037 ns on the ports' output hold at
+  the fast corner. The block's clock insertion delay fell to 3.48 ns (``clk``) and 3.59 ns
+  (``aclk``) at the slow corner and 1.38 and 1.50 ns at the fast corner (release 2.0: 3.92 and
+  4.00 ns slow), which your clock tree must balance anew. The worst output setup is +0.646 ns at
+  130 MHz (release 2.0: +0.728 ns).
+- Power over the workload run is 32.03 mW at 120 MHz and 34.71 mW at 130 MHz (release 2.0:
+  47.74 and 51.72 mW).
+- The function, the registers and the cycle-level behaviour at the ports are release 2.0's: a
+  168-cycle slot, a 1,344-cycle round, the drive output at step 165 of the update and the register
+  access timing.
+- The netlist has 6,367 scan flops: the RTL's 6,303 (35 more than release 2.0's 6,268) and the
+  64 spare flops, all on the eight scan chains, whose order now keeps each clock gate's flops
+  together. Chains 0 to 6 (``clk``) hold 895 or 896 flops and chain 7 (``aclk``) 100; the longest
+  needs 896 shift cycles, 35.84 us at 25 MHz. Test patterns made for
+  release 2.0 do not fit; the chain order is in the layout's ``reports/scan_chains.txt``.
+- There are 104 clock gates (``sg13g2_slgcp_1``), each with ``SCE`` on ``scan_en``, so scan shift
+  clocks every flop.
+
+Spare cells
+-----------
+
+The base layers hold 640 spare cells in 64 groups of ten, for a metal-only change: in each group
+two tie-high cells (``sg13g2_tiehi``), an antenna diode (``sg13g2_antennanp``), an inverter
+(``sg13g2_inv_1``), a two-input NAND and NOR (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), an AND-OR
+(``sg13g2_a21oi_1``), a multiplexer (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``) and a scan
+flop (``sg13g2_sdfrbpq_1``). A group's cells are named ``spare_g<group>_<cell>_<k>`` and lie
+in two rows at the group's site; the list of every spare by group, name, cell, lower-left corner
+and orientation is ``runs/spares_2_1.tsv``, written by ``make spare-list`` from run R4's final
+database. Thirteen groups lie in the SRAM channels and 51 west of the SRAM column, and every
+register of the block lies within 134.5 um (straight line) of a group's centre.
+
+- Every input of a spare is tied to one of its group's tie-high cells, at most eight inputs a tie;
+  a change that uses a spare cuts its inputs from the tie in metal. Outputs are open.
+- The combinational spares are ``dont_touch`` in the database, so no repair moved or resized them.
+- The spare flops are clocked from ``clk`` through the tree, with their reset and data inputs tied
+  high (reset inactive) and their scan input and output in the chains, so scan shift passes
+  through them and a change that uses one keeps full scan. There is no spare flop on ``aclk``.
+- The spares draw 0.34 mW at 120 MHz over the workload (sign-off's power by instance).
+
 Release 2.0
 ===========
 

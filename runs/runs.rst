@@ -360,3 +360,28 @@ folder under the run's name.
        routing clean at both sign-offs
      - 759,807 placed; 832,073 at sign-off
      - 42,279 placed; 46,467 at sign-off (no fill)
+   * - R3 (``r4_release_2_1.rst``), first closing run of release 2.1
+     - e76ebf7 from an empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``, stopped in detailed routing (41 violations in its
+       later iterations, 107 minutes in) to give run R4 the machine; its placement and clock tree
+       were byte-identical to trial S6's
+     - -0.035 placed; -0.436 at the clock tree; -0.164 at global route (130 MHz)
+     - -1.04 at global route
+     - +0.040 (fast) at the clock tree
+     - 0 at global route (37.72%)
+     - not finished
+     - 762,547 placed; 829,477 at global route
+     - 42,427 placed; 46,323 at global route
+   * - R4 (``r4_release_2_1.rst``), the closing run of release 2.1
+     - 40532a8 from an empty build folder, not changed during the run
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 2.1 from the RTL to GDS, both grades'
+       sign-offs, own checks and views; SIGNOFF PASS for ``kenmare_kf_130`` and ``kenmare_kf``
+     - -0.057 placed; -0.453 at the clock tree; -0.165 at global route; +0.185 at sign-off at
+       130 MHz, +0.727 at 120 MHz (slow corner, ``func``)
+     - -0.06 placed; -3.70 at global route; 0 at both sign-offs
+     - +0.037 (fast, output hold) at both sign-offs
+     - 0 at global route (37.83%); no overflow in the ECO rounds
+     - router violations 0 after the ninth iteration and after each ECO round; DRC, LVS, antenna
+       and routing clean at both sign-offs
+     - 761,794 placed; 824,714 at global route; 829,092 at sign-off
+     - 42,369 placed; 46,315 at sign-off (no fill)

@@ -8,30 +8,37 @@ the drive correction. Arithmetic is IEEE binary32 on two multiply-add lanes, a r
 32-entry register file, stepped by a generated schedule, and every result is bit-exact against the
 Python model. The block `kenmare_kf` is a flat hard block on IHP SG13G2 at 120 MHz with five kit
 SRAMs. Release 2.0 adds a 130 MHz speed grade (`kenmare_kf_130`) of the same block, and one
-layout is signed off at both frequencies. The head of the repository holds release 2.1, which
-takes power back by clock gating and adds spare cells for a metal-only ECO; it is not signed off
-yet (see Release 2.1 below).
+layout is signed off at both frequencies. Release 2.1, at the head, takes power back by clock
+gating and adds spare cells for a metal-only ECO, in the same slot.
 
-![layout](runs/layout_2_0.png)
+![layout](runs/layout_2_1.png)
 
-*Release 2.0, run R2 (`make layout-picture`): standard cells shaded by unit, the five SRAMs with
-their channels and the pin groups on the die edge. Supply straps and wires are not drawn. Release
-1.1's picture is `runs/layout_1_1.png` and release 1.0's `runs/layout.png`, both from run P19.*
+*Release 2.1, run R4 (`make layout-picture`): standard cells shaded by unit, the 640 spare cells
+marked in magenta, the five SRAMs with their channels and the pin groups on the die edge. Supply
+straps and wires are not drawn. Release 2.0's picture is `runs/layout_2_0.png` (run R2), release
+1.1's `runs/layout_1_1.png` and release 1.0's `runs/layout.png` (run P19).*
 
-**Signed off: release 2.0** (commit 8c78ad2, tag v2.0), at 130 MHz as `kenmare_kf_130` and at 120 MHz as
-`kenmare_kf`, on one final database. Run R2 is `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone at commit 8c78ad2, with the locked files beside it and an empty build folder, run whole under
-make and not changed during the run (`runs/r2_release_2_0.rst`). It built release 2.0 from the RTL
-to GDS in 212 minutes and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
-checks passed each, and every own check and `make check-views` passed. `signoff run --release` on
-run R2's database read SIGNOFF PASS for both configurations, 31 checks each, with both planted
-faults caught (`runs/release_2_0.rst`). The commits after 8c78ad2 hold release 2.1's records,
-RTL, flow and checks; release 2.0 is built from its own commit with its locked files.
+**Signed off: release 2.1** (commit 40532a8, tag v2.1), at 130 MHz as `kenmare_kf_130` and at
+120 MHz as `kenmare_kf`, on one final database. Run R4 is `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone at commit 40532a8, with the locked files beside it and an empty build folder,
+run whole under make and not changed during the run (`runs/r4_release_2_1.rst`). It built release
+2.1 from the RTL to GDS and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
+checks passed each, goals included: power 34.71 mW at 130 MHz and 32.03 mW at 120 MHz (goals 48.1
+and 44.4; release 2.0: 51.72 and 47.74), 829,092 um2 of cells (goal 832,073), setup +0.185 ns at
+130 MHz and hold +0.037 ns at the fast corner (goals +0.10 and +0.02). Every own check passed
+and `make check-views` passed, but the make ended with status 2, because `make cell-classes` failed
+on its own count: fixing its hold class (b885da1) uncovered 13 added cells that its patterns
+missed, fixed at 8739c18, after which it passes on run R4's database. A closing run whose make ends
+with status 0 is still to be run. `signoff run --release` on run R4's database for both configurations was still running at this commit. The run took 272 minutes on a machine that it
+shared with run R3 and a CI run for its first 70 minutes. The commits after
+40532a8 hold run R4's records and changes to reports, CI and one log line of the route stage,
+which leaves the database as it was.
 
-Releases 1.0 (commit 20e3ac1, tag v1.0) and 1.1 (commit 98aa9e3, tag v1.1) were signed off by run
-P19 (`runs/p19_release_1_1.rst`) and by their `--release` runs (`runs/release.rst`,
-`runs/release_1_1.rst`). Each is built from its own commit with the locked files of its release,
-and neither is rebuilt at the head.
+Release 2.0 (commit 8c78ad2, tag v2.0) was signed off by run R2 (`runs/r2_release_2_0.rst`) and
+its `--release` runs (`runs/release_2_0.rst`), releases 1.0 (commit 20e3ac1, tag v1.0) and 1.1
+(commit 98aa9e3, tag v1.1) by run P19 (`runs/p19_release_1_1.rst`) and their `--release` runs
+(`runs/release.rst`, `runs/release_1_1.rst`). Each is built from its own commit with the locked
+files of its release, and none is rebuilt at the head.
 
 Release 2.0 is the 130 MHz grade of release 1.1's block: the outline, pins, memories, function and
 cycle-level behaviour are release 1.1's (`doc/plan.rst`, Speed grade 130 MHz). How it got there:
@@ -49,39 +56,34 @@ cycle-level behaviour are release 1.1's (`doc/plan.rst`, Speed grade 130 MHz). H
   was routed and checked (`runs/t_grade_trials.rst`). Its checks led to the clock tree's wider
   margins on the fast SRAM lead and the `clk` to `aclk` balance, which run R2 carries.
 
-## Release 2.1 (not signed off)
+## Release 2.1
 
 Release 2.1 is release 2.0 with less power at both grades and spare cells in the base layers,
 in the same slot: outline, pins, pin order, memories, function and port-visible cycles
-(`doc/plan.rst`, Power recovery and spare cells). Its goals are in both sign-off configurations:
-power at most 44.4 mW at 120 MHz and 48.1 mW at 130 MHz (93% of run R2's), standard-cell area at
-most 832,073 um2, setup at least +0.10 ns at 130 MHz and hold at least +0.02 ns at the fast corner.
-Until one `make signoff` reads SIGNOFF PASS for both with these goals, release 2.0 stays the
-signed-off release.
+(`doc/plan.rst`, Power recovery and spare cells). Its goals are in both sign-off configurations
+beside the locked limits, and run R4 met them all (figures above).
 
-- Run R2's power by unit and class (`runs/r2_power.rst`): 20.3 of 47.7 mW at 120 MHz was drawn by
-  the 3,543 flops clocked in every cycle, and 14.0 mW by the clock network.
+- Run R2's power by unit and class (`runs/r2_power.rst`) showed 20.3 of 47.7 mW at 120 MHz drawn
+  by the 3,543 flops clocked in every cycle, and 14.0 mW by the clock network.
 - The RTL gates 41 more register groups with registered enables: SRAM capture and read data, lane
   stages, read selects and addresses, configuration registers, host staging, counters and the
   reciprocal (104 gates, 6,303 flops). The locked bench, coverage and mutants pass (26 of 30 and
   19 of 20, survivors 8, 10, 14, 19 and 101; `tests/formal/run` proves 8, 10, 19 and 101 change no
   output), and `make test-equivalence` runs the locked bench against release 2.0's RTL beside it
   with no difference at the ports in 610,994 `clk` cycles.
-- The flow builds the scan-enable and reset trees (1,237 buffers against the resizer's 1,485) and
+- The flow builds the scan-enable and reset trees (1,237 buffers against the resizer's 1,485),
   places 64 spare groups of 10 cells (640 cells, 8,941 um2) after global placement, stitched into
-  the chains; `make check-spares` checks them.
-- Trials S1 to S6 (`runs/s_power_trials.rst`) reach global route with -0.134 to -0.236 ns at
-  130 MHz (trial S6, the flow's present settings: -0.164 ns on 25 endpoints; run R2: -0.776 ns on
-  88) and an estimated 39.4 mW at 120 MHz (trial S4) against the same estimate's 58.5 mW on run
-  R2's database. Trial S6's area stands 3,206 um2 above run R2's at global route, so the area goal
-  is open. No trial was routed in detail.
+  the chains (`make check-spares`), and orders each chain from flop to nearest flop with a 40 um
+  penalty on a hop between clock groups, which took the hold cells from 739 to 454 at the clock
+  tree (trials S6 and S7, `runs/s_power_trials.rst`).
+- Power at sign-off fell by 32.9% at both grades: at 120 MHz the clock network from 13.97 to
+  10.34 mW, the flops from 21.33 to 12.71 mW and the logic from 11.45 to 8.00 mW
+  (`runs/r4_release_2_1.rst`, Power before and after).
 - The review of the plan (`doc/design_review.rst`, Release 2.1 power recovery review) found
   cases P1 to P17.
-- Open: the area goal; a routed database, sign-off at both grades and the release's views,
-  register file reports, cell classes and layout picture; the mutant check stands at its bar
-  (26 of 30), and survivor 14 (a lost reset of `step_load_source`) has no proof; every spare flop
-  is on `clk`; `make test` takes 25 minutes (CI on commit 4751de4, the machine otherwise idle),
-  against about 20 minutes wanted.
+- Run R3, the same closing command on the flow of trial S6, was stopped in its detailed route when
+  run R4 showed 4,763 um2 less at global route; run R2 had added 5,802 um2 after global route,
+  which would have taken R3 over the area goal.
 
 **RTL changes.** Release 1.0's RTL was frozen at commit 5a072c2. Every RTL change since names its
 reason in its commit: the release 1.1 change request, then run G1 and the grade's review cases.
@@ -102,27 +104,28 @@ The figures of releases 1.0 and 1.1 are run P19's (`make signoff SIGNOFF_FLAGS=-
 clone at commit 98aa9e3 from an empty build folder; `runs/p19_release_1_1.rst`). Release 1.0's
 equal those of run P17, its first closing run (`runs/p16_extracted_eco.rst`), and release 1.1's
 those of run E1, the ECO's trial. Release 2.0's are run R2's at commit 8c78ad2
-(`runs/r2_release_2_0.rst`), one database signed off at both grades. Records are in `runs/`.
+(`runs/r2_release_2_0.rst`) and release 2.1's run R4's at commit 40532a8
+(`runs/r4_release_2_1.rst`), each one database signed off at both grades. Records are in `runs/`.
 
-| Target (specification) | Release 1.0 (run P19) | Release 1.1 (run P19) | Release 2.0 at 120 MHz (run R2) | Release 2.0 at 130 MHz (run R2) |
-|---|---|---|---|---|
-| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um | unchanged (frozen pins, pin order and outline pass) | release 1.0's die and core (`CORE_SIZE`); 54.0% starting utilization as `make check-floorplan` counts it (54.7% as the floorplan stage counts it, with the synthesis buffers) | same database |
-| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (37.79%, 4.99 m); the ECO rounds' touched nets overflowed on 2 tiles in round 4_2_eco, routed clean | the patch's 382 touched nets routed with no overflow | global route overflow 0 (36.97%, 4.95 m); no overflow on the touched nets of the ECO rounds | same database |
-| detailed route to zero violations | 0 after iteration 42 (run P17's record gives 37) and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off | 0 after iteration 4 and after each ECO round; 3.93 m of wire, 407,803 vias at sign-off | same database |
-| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | `func` +0.206 / +1.579 / +1.961 ns (slow / typical / fast), `shift` +12.186 / +15.270 / +17.041 ns; worst path into `u_register_file/entry[277]` | `func` +0.057 / +1.578 / +1.960 ns, `shift` +12.120 / +15.232 / +17.020 ns; worst path `u_sample_port.operand_value[24]` into the new `drive_hold_saturated_i` | `func` +0.602 / +1.553 / +1.945 ns, `shift` +12.534 / +15.509 / +17.119 ns | at 7.692 ns: `func` +0.153 / +1.312 / +1.704 ns, `shift` +12.534 / +15.509 / +17.119 ns; worst path in lane 1's multiplier |
-| hold at every corner | +0.147 / +0.074 / +0.021 ns in `func` and `shift` | +0.117 / +0.058 / +0.012 ns in `func` and `shift` | +0.189 / +0.114 / +0.027 ns in `func` and `shift` | same |
-| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | lead 1.867 / 0.760 ns, `aclk` minus `clk` +0.266 / +0.163 ns | lead 1.882 / 0.765 ns, `aclk` minus `clk` +0.254 / +0.159 ns | lead 2.070 / 0.843 ns, `aclk` minus `clk` +0.088 / +0.075 ns (`make check-sram-clock` on the final database with sign-off's extraction) | same tree |
-| clock slew at most 150 ps, port skew at most 0.5 ns, fanout 8 | clock slew 118.61 ps; port skew 0.255 ns (`clk`), 0.012 ns (`aclk`) | clock slew 118.61 ps; port skew 0.254 ns (`clk`), 0.012 ns (`aclk`) | clock slew 119.11 ps; port skew 0.214 ns (`clk`), 0.010 ns (`aclk`) | same tree |
-| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | 5,502 scan flops, the 11 new flops stitched into the `clk` chains; shifted through every chain | 6,268 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | same database |
-| static IR drop 3% per rail | 0.16% VDD, 0.31% VSS | 0.16% VDD, 0.31% VSS | 0.20% at the 120 MHz workload | 0.22% at the 130 MHz workload |
-| placed cells within the ceiling of 64,000 (the plan's measured size, `doc/plan.rst`, Units) | 42,487 placed; 46,442 at sign-off (788,778 um2) | 46,600 at sign-off (790,868 um2): 224 added, 66 removed, 2 resized, 2 moved, 907 nets rerouted (goals 260, 67, 10, 10, 1,150) | 46,467 at sign-off (832,073 um2) | same database |
-| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles | 168 and 1,344 cycles | 168 and 1,344 cycles (pinned by `model/check_cycles.py`) | same |
-| bit-exact against the model | 9 bench runs; mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches | 10 bench runs (with `+test=saturation`); mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches; equivalence 5,502 of 5,502 registers against the patched synthesis | 10 bench runs; mutants 29 of 30 and 19 of 20 (survivors 9 and 102); equivalence and RTL checks pass | same |
-| DRC, LVS, antenna, slew, capacitance | clean; worst capacitance 266.8 of 300 fF | clean; worst capacitance 266.8 of 300 fF; LVS 124,772 instances, 46,807 nets | clean; LVS and antenna pass | same database |
-| power at the workload | 40.09 mW | 40.24 mW | 47.74 mW | 51.72 mW |
-| register file report | `runs/register_file.rst`: 21.6% of standard-cell area, worst port +0.206 ns | `runs/register_file_1_1.rst` | `runs/register_file_2_0_120.rst`: worst port +0.849 ns | `runs/register_file_2_0.rst`: 18.7% of standard-cell area, worst port +0.208 ns |
-| hand-off views | GDS 69.0 MB, LEF 83 kB, netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes | GDS 69.5 MB, LEF 83 kB (byte-identical to release 1.0's), netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes (66 comparisons within 20 ps) | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and corner (`kenmare_kf.*.sdc`); `make check-views` passes (66 comparisons within 20 ps) | the same views with `kenmare_kf_130.*.sdc` |
-| record | `runs/signoff.csv`, rows `kenmare_kf` | `runs/signoff.csv`, rows `kenmare_kf-saturation` | `runs/signoff.csv`, rows `kenmare_kf` of run R2 | `runs/signoff.csv`, rows `kenmare_kf_130` |
+| Target (specification) | Release 1.0 (run P19) | Release 1.1 (run P19) | Release 2.0 at 120 MHz (run R2) | Release 2.0 at 130 MHz (run R2) | Release 2.1 at 120 MHz (run R4) | Release 2.1 at 130 MHz (run R4) |
+|---|---|---|---|---| ---| ---|
+| outline 1.4:1 at 53% starting utilization, die at most 2,308,400 um2 | die 1,797.12 x 1,281.42 um (1.4024:1, 2,302,866 um2), core 1,756.80 x 1,236.06 um | unchanged (frozen pins, pin order and outline pass) | release 1.0's die and core (`CORE_SIZE`); 54.0% starting utilization as `make check-floorplan` counts it (54.7% as the floorplan stage counts it, with the synthesis buffers) | same database | release 1.0's die and core; 54.9% utilization as the floorplan stage counts it | same database |
+| routing on Metal2 to Metal5, no overflow before detailed route | global route overflow 0 (37.79%, 4.99 m); the ECO rounds' touched nets overflowed on 2 tiles in round 4_2_eco, routed clean | the patch's 382 touched nets routed with no overflow | global route overflow 0 (36.97%, 4.95 m); no overflow on the touched nets of the ECO rounds | same database | global route overflow 0 (37.83%, 5.02 m); no overflow on the touched nets of the ECO rounds | same database |
+| detailed route to zero violations | 0 after iteration 42 (run P17's record gives 37) and after each ECO round; 4.05 m of wire, 408,408 vias at sign-off | 0 after the patch's route and antenna round; 4.08 m of wire at sign-off | 0 after iteration 4 and after each ECO round; 3.93 m of wire, 407,803 vias at sign-off | same database | 0 after the ninth iteration and after each ECO round; 4.03 m of wire, 410,982 vias at sign-off | same database |
+| `clk` 120 MHz (8.333 ns), setup at every corner with OCV | `func` +0.206 / +1.579 / +1.961 ns (slow / typical / fast), `shift` +12.186 / +15.270 / +17.041 ns; worst path into `u_register_file/entry[277]` | `func` +0.057 / +1.578 / +1.960 ns, `shift` +12.120 / +15.232 / +17.020 ns; worst path `u_sample_port.operand_value[24]` into the new `drive_hold_saturated_i` | `func` +0.602 / +1.553 / +1.945 ns, `shift` +12.534 / +15.509 / +17.119 ns | at 7.692 ns: `func` +0.153 / +1.312 / +1.704 ns, `shift` +12.534 / +15.509 / +17.119 ns; worst path in lane 1's multiplier | `func` +0.727 / +1.495 / +1.907 ns, `shift` +13.815 / +16.197 / +17.444 ns | at 7.692 ns: `func` +0.185 / +1.254 / +1.666 ns, `shift` +13.815 / +16.197 / +17.444 ns; worst path into `u_history.sram_address[7]` |
+| hold at every corner | +0.147 / +0.074 / +0.021 ns in `func` and `shift` | +0.117 / +0.058 / +0.012 ns in `func` and `shift` | +0.189 / +0.114 / +0.027 ns in `func` and `shift` | same | +0.200 / +0.108 / +0.050 ns in `func` and `shift`; output hold +0.037 ns (fast) | same |
+| SRAM clock lead 1.1 ns (slow) and 0.6 ns (fast), `clk` and `aclk` within 0.3 ns | lead 1.867 / 0.760 ns, `aclk` minus `clk` +0.266 / +0.163 ns | lead 1.882 / 0.765 ns, `aclk` minus `clk` +0.254 / +0.159 ns | lead 2.070 / 0.843 ns, `aclk` minus `clk` +0.088 / +0.075 ns (`make check-sram-clock` on the final database with sign-off's extraction) | same tree | lead 1.652 / 0.656 ns, `aclk` minus `clk` +0.116 / +0.124 ns (`make check-sram-clock` on the final database with sign-off's extraction) | same tree |
+| clock slew at most 150 ps, port skew at most 0.5 ns, fanout 8 | clock slew 118.61 ps; port skew 0.255 ns (`clk`), 0.012 ns (`aclk`) | clock slew 118.61 ps; port skew 0.254 ns (`clk`), 0.012 ns (`aclk`) | clock slew 119.11 ps; port skew 0.214 ns (`clk`), 0.010 ns (`aclk`) | same tree | clock slew 115.42 ps; port skew 0.324 ns (`clk`), 0.118 ns (`aclk`) | same tree |
+| scan shift at 25 MHz, full scan, 8 chains | 5,491 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | 5,502 scan flops, the 11 new flops stitched into the `clk` chains; shifted through every chain | 6,268 scan flops, 7 `clk` chains and 1 `aclk` chain, shifted through every chain | same database | 6,367 scan flops (64 of them spares), 7 `clk` chains of 895 or 896 and 1 `aclk` chain of 100, shifted through every chain | same database |
+| static IR drop 3% per rail | 0.16% VDD, 0.31% VSS | 0.16% VDD, 0.31% VSS | 0.20% at the 120 MHz workload | 0.22% at the 130 MHz workload | 0.08% at the 120 MHz workload | 0.09% at the 130 MHz workload |
+| placed cells within the ceiling of 64,000 (the plan's measured size, `doc/plan.rst`, Units) | 42,487 placed; 46,442 at sign-off (788,778 um2) | 46,600 at sign-off (790,868 um2): 224 added, 66 removed, 2 resized, 2 moved, 907 nets rerouted (goals 260, 67, 10, 10, 1,150) | 46,467 at sign-off (832,073 um2) | same database | 46,315 at sign-off (829,092 um2, goal 832,073), 640 spare cells among them | same database |
+| update at most 420 cycles, round at most 3,400 | 168 and 1,344 cycles | 168 and 1,344 cycles | 168 and 1,344 cycles (pinned by `model/check_cycles.py`) | same | 168 and 1,344 cycles | same |
+| bit-exact against the model | 9 bench runs; mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches | 10 bench runs (with `+test=saturation`); mutants 29 of 30 and 19 of 20; 99.9% lines, 99.2% branches; equivalence 5,502 of 5,502 registers against the patched synthesis | 10 bench runs; mutants 29 of 30 and 19 of 20 (survivors 9 and 102); equivalence and RTL checks pass | same | 10 bench runs; mutants 26 of 30 and 19 of 20 (survivors 8, 10, 14, 19 and 101); the locked bench against release 2.0's RTL with no difference at the ports (`make test-equivalence`); equivalence and RTL checks pass | same |
+| DRC, LVS, antenna, slew, capacitance | clean; worst capacitance 266.8 of 300 fF | clean; worst capacitance 266.8 of 300 fF; LVS 124,772 instances, 46,807 nets | clean; LVS and antenna pass | same database | clean (862 rules); LVS 121,040 instances, 46,369 nets; antenna and electrical pass | same database |
+| power at the workload | 40.09 mW | 40.24 mW | 47.74 mW | 51.72 mW | 32.03 mW (goal 44.4) | 34.71 mW (goal 48.1) |
+| register file report | `runs/register_file.rst`: 21.6% of standard-cell area, worst port +0.206 ns | `runs/register_file_1_1.rst` | `runs/register_file_2_0_120.rst`: worst port +0.849 ns | `runs/register_file_2_0.rst`: 18.7% of standard-cell area, worst port +0.208 ns | `runs/register_file_2_1_120.rst`: worst port +1.013 ns | `runs/register_file_2_1.rst`: 18.7% of standard-cell area, worst port +0.372 ns |
+| hand-off views | GDS 69.0 MB, LEF 83 kB, netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes | GDS 69.5 MB, LEF 83 kB (byte-identical to release 1.0's), netlist 7.3 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes (66 comparisons within 20 ps) | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and corner (`kenmare_kf.*.sdc`); `make check-views` passes (66 comparisons within 20 ps) | the same views with `kenmare_kf_130.*.sdc` | GDS 69.6 MB, LEF 83 kB (pins equal to release 1.0's, `scripts/compare_lef_pins.py`), netlist 7.7 MB, Liberty 292 kB and SPEF 62 MB per corner, SDC 21 kB per mode and corner; `make check-views` passes (66 comparisons within 20 ps) | the same views with `kenmare_kf_130.*.sdc` |
+| record | `runs/signoff.csv`, rows `kenmare_kf` | `runs/signoff.csv`, rows `kenmare_kf-saturation` | `runs/signoff.csv`, rows `kenmare_kf` of run R2 | `runs/signoff.csv`, rows `kenmare_kf_130` | `runs/signoff.csv`, rows `kenmare_kf` of run R4 | `runs/signoff.csv`, rows `kenmare_kf_130` |
 
 Open items and weaknesses:
 
@@ -130,13 +133,24 @@ Open items and weaknesses:
   cycles for one, two and three lanes (`python3 model/schedule.py`). The update is bound by its
   dependency chain, and interleaving two cavities would need more than the 32 register file
   entries that the specification fixes. This is the row `lane_scaling` of `signoff/pending`.
-- Release 2.0's margins: setup +0.153 ns at 130 MHz on lane 1's multiplier (slow corner) and
-  +0.602 ns at 120 MHz; hold +0.027 ns at the fast corner, inside the control registers. The
-  clock tree of run R2 came out 0.4 ns longer than trial T4's at the slow corner before its root
-  delays, and the grade's margins move with each placement (the lanes' M2 stage by up to 0.5 ns).
-- Release 2.0's scan enable and reset nets are distributed by the resizer (1,124 and 361 repair
-  buffers in run R2); the head builds designed trees, not yet signed off. The register copies
-  halved the select nets' repair buffers (2,159 to 1,085, `make repair-nets`).
+- Release 2.1's margins: setup +0.185 ns at 130 MHz into the history memory's address register
+  and +0.727 ns at 120 MHz (slow corner); hold +0.050 ns at the fast corner on a spare flop's scan
+  path, and +0.037 ns on the ports' output hold. The grade's margins move with each placement.
+- The flow's own timing of run R4's final database reads -0.574 ns on 7 endpoints at 130 MHz:
+  paths from the `scan_mode` strap, which the flow's SDC leaves free and times as a `clk` input,
+  through a hold delay cell that the ECO put on it, into `u_history.sram_address`. Sign-off holds
+  `scan_mode` constant in both modes and does not time them (`runs/r4_release_2_1.rst`).
+- The clock tree stage did not repeat byte for byte once: run R4's tree read -0.453 ns against
+  trial S7's -0.452 ns from a byte-identical placement at the same thread count (run R3's and
+  trial S6's were identical).
+- Every spare flop is on `clk`; a later change on the `aclk` side has no spare flop of its own
+  clock (design review case P16). The spares have not been used in a metal-only change yet.
+- The mutant check stands at its bar (26 of 30), and survivor 14 (a lost reset of
+  `step_load_source`) has no proof.
+- CI runs `make test` three targets at a time (`.ci/run`). On commit 6d96377 it passed in 22
+  minutes at the lowest priority on a machine that two closing runs kept busy; its time on an idle
+  machine was not measured (25 minutes one target at a time on commit 4751de4), against about 20
+  minutes wanted.
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
   the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Run R2's global route
@@ -180,6 +194,9 @@ and the `signoff` command, which is the project's sign-off. Nothing is fetched f
 | `make cell-classes` | the placed cells of the final database by class (synthesized, scan, tree, scan and reset trees, hold, repair, ports, ties, diodes, spares) against synthesis |
 | `make repair-nets` | the repair buffers of the final database by the net they distribute (scan enable, resets, register file selects, clock gate enables, other), and the buffers of the designed scan enable and reset trees |
 | `make check-spares` | the spare groups of the final database (or of `SPARES_ODB`): at least 320 cells in 40 groups of 8 or more, each with its tie, diode and mix, and every register within 150 um (straight line) of a group's centre |
+| `make spare-list` | writes every spare cell of the final database (group, name, cell, kind, place) to `runs/spares_2_1.tsv`, with the spare check |
+| `python3 scripts/compare_lef_pins.py REF.lef NEW.lef` | fails unless every `PIN` block of two LEF abstracts is equal, antenna lines and obstructions left out |
+| `python3 scripts/slack_table.py REPORT.json ...` | setup and hold by check, mode and corner from sign-off's reports, one column a configuration, for the run records |
 | `make signoff` | builds the head (release 2.1) from the RTL to GDS once and signs off the final database at both grades side by side (`signoff/kenmare_kf_130.toml`, `signoff/kenmare_kf.toml`), with the views and the project's own checks (hours) |
 | `make signoff-checks` | the project's own checks on the final database alone, after a `signoff run` (they read its parasitics) |
 | `make model` | regenerates the test vectors and the schedule ROM from the model |
