@@ -18,11 +18,12 @@ failure is the check's own (below), so make's status was 2:
 Run R3, the same command on a clean clone of commit e76ebf7 (the flow of trial S6), was started
 at 21:32 UTC and stopped at 23:19 UTC in its detailed route (41 violations left in its later
 iterations), when run R4's clock tree showed 454 hold cells against R3's 739 and its global
-route 824,714 um2 of cells against R3's 829,477 um2: run R2 had added 5,802 um2 after global
-route, which would have taken R3 over the area goal. R3's placement and clock tree databases were
-byte-identical to trial S6's. The two runs shared the machine until R3 was stopped, so R4's
-times up to 23:19 are not an idle machine's, and neither are its later ones: a CI run of
-``make test`` at the lowest priority shared the machine from 22:11 to 22:33.
+route 824,714 um2 of cells against trial S6's 829,477 um2 (R3's global route read the same
+timing and wire as S6's). Had R3 added the 5,802 um2 that run R2 added after global route, it
+would have ended at about 835,300 um2, over the goal. R3's placement and clock tree databases
+were byte-identical to trial S6's. The two runs shared the machine until R3 was stopped, and a CI
+run of ``make test`` at the lowest priority also ran from 22:11 to 22:33, so R4's times up to
+23:19 are not an idle machine's.
 
 Stages
 ------
@@ -65,7 +66,7 @@ The flow's own lines, slow / fast corner, with the 130 MHz constraints (7.692 ns
    layout: 46315 cells, 829092 um2 of cells
 
 The detailed route ended with 0 violations in its ninth iteration (a stubborn-tiles iteration):
-28 Metal2 spacing violations stood for three iterations at one spot of the register file
+28 Metal2 violations (26 spacing, 2 shorts) stood through two iterations at one spot of the register file
 (x = 227.6 um, y = 1,117 to 1,121 um), between the non-default-rule clock net of entry 13's gate
 and ``read_select[620]``. The flow's line reads "after iteration 5" because it counted only the
 router's optimization iterations; the count is fixed at 6e060a6 (the database is not changed by

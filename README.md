@@ -25,9 +25,9 @@ run whole under make and not changed during the run (`runs/r4_release_2_1.rst`).
 2.1 from the RTL to GDS and read **SIGNOFF PASS** for `kenmare_kf_130` and for `kenmare_kf`, 30
 checks passed each, goals included: power 34.71 mW at 130 MHz and 32.03 mW at 120 MHz (goals 48.1
 and 44.4; release 2.0: 51.72 and 47.74), 829,092 um2 of cells (goal 832,073), setup +0.185 ns at
-130 MHz and hold +0.037 ns at the fast corner (goals +0.10 and +0.02). Every own check passed
-and `make check-views` passed, but the make ended with status 2, because `make cell-classes` failed
-on its own count: fixing its hold class (b885da1) uncovered 13 added cells that its patterns
+130 MHz and hold +0.037 ns at the fast corner (goals +0.10 and +0.02). The spare check, `make
+check-views` and every other own check passed, but the make ended with status 2, because `make
+cell-classes` failed on its own count: fixing its hold class (b885da1) uncovered 13 added cells that its patterns
 missed, fixed at 8739c18, after which it passes on run R4's database. A closing run whose make ends
 with status 0 is still to be run. `signoff run --release` on run R4's database for both configurations was still running at this commit. The run took 272 minutes on a machine that it
 shared with run R3 and a CI run for its first 70 minutes. The commits after
