@@ -56,14 +56,17 @@ The base layers hold 640 spare cells in 64 groups of ten, for a metal-only chang
 two tie-high cells (``sg13g2_tiehi``), an antenna diode (``sg13g2_antennanp``), an inverter
 (``sg13g2_inv_1``), a two-input NAND and NOR (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), an AND-OR
 (``sg13g2_a21oi_1``), a multiplexer (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``) and a scan
-flop (``sg13g2_sdfrbpq_1``). A group's cells are named ``spare_g<group>_<cell>_<k>`` and lie
-in two rows at the group's site; the list of every spare by group, name, cell, lower-left corner
+flop (``sg13g2_sdfrbpq_1``). A group's cells are named ``spare_g<group>_<cell>_<k>`` and were
+placed in two rows at the group's site, but legalization spread some groups: 86 of the 640 cells
+lie more than 20 um (Manhattan) from their group's median place, up to 117 um in group 58, so take
+each cell's place from the list. The list of every spare by group, name, cell, lower-left corner
 and orientation is ``runs/spares_2_1.tsv``, written by ``make spare-list`` from run R4's final
 database. Thirteen groups lie in the SRAM channels and 51 west of the SRAM column, and every
 register of the block lies within 134.5 um (straight line) of a group's centre.
 
 - Every input of a spare is tied to one of its group's tie-high cells, at most eight inputs a tie;
-  a change that uses a spare cuts its inputs from the tie in metal. Outputs are open.
+  a change that uses a spare cuts its inputs from the tie in metal. The outputs of the
+  combinational spares are open; each spare flop's output drives the next flop's scan input.
 - The combinational spares are ``dont_touch`` in the database, so no repair moved or resized them.
 - The spare flops are clocked from ``clk`` through the tree, with their reset and data inputs tied
   high (reset inactive) and their scan input and output in the chains, so scan shift passes
