@@ -145,6 +145,8 @@ Open items and weaknesses:
   trial S6's were identical).
 - Every spare flop is on `clk`; a later change on the `aclk` side has no spare flop of its own
   clock (design review case P16). The spares have not been used in a metal-only change yet.
+- Legalization spread some spare groups (86 of 640 cells more than 20 um from their group's median
+  place, up to 117 um), and the spare check does not bound a group's spread.
 - The mutant check stands at its bar (26 of 30), and survivor 14 (a lost reset of
   `step_load_source`) has no proof.
 - CI runs `make test` three targets at a time (`.ci/run`). On commit 6d96377 it passed in 22
