@@ -149,10 +149,11 @@ Open items and weaknesses:
   place, up to 117 um), and the spare check does not bound a group's spread.
 - The mutant check stands at its bar (26 of 30), and survivor 14 (a lost reset of
   `step_load_source`) has no proof.
-- CI runs `make test` three targets at a time (`.ci/run`). On commit 6d96377 it passed in 22
-  minutes at the lowest priority on a machine that two closing runs kept busy; its time on an idle
-  machine was not measured (25 minutes one target at a time on commit 4751de4), against about 20
-  minutes wanted.
+- CI runs `make test` three targets at a time (`.ci/run`). With an empty HOME on a clean clone
+  it passed on commit 8739c18 in 10 minutes, at a lower priority beside the two `--release` runs
+  (on 6d96377: 22 minutes at the lowest priority beside two closing runs; 25 minutes one target at
+  a time on 4751de4, the machine otherwise idle). The commits after 8739c18 change records and
+  documents only.
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
   the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Run R2's global route
