@@ -372,3 +372,5 @@ Not checked
 - Every spare flop is on ``clk``; the ``aclk`` side has none (design review case P16).
 - The flow's own extracted setup reads -0.574 ns on the ``scan_mode`` paths (above); sign-off does
   not time them in either mode.
+- The ``--release`` runs of both configurations (SIGNOFF PASS, 31 checks each) are in
+  ``runs/release_2_1.rst``.

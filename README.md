@@ -29,7 +29,7 @@ and 44.4; release 2.0: 51.72 and 47.74), 829,092 um2 of cells (goal 832,073), se
 check-views` and every other own check passed, but the make ended with status 2, because `make
 cell-classes` failed on its own count: fixing its hold class (b885da1) uncovered 13 added cells that its patterns
 missed, fixed at 8739c18, after which it passes on run R4's database. A closing run whose make ends
-with status 0 is still to be run. `signoff run --release` on run R4's database for both configurations was still running at this commit. The run took 272 minutes on a machine that it
+with status 0 is still to be run. `signoff run --release` on run R4's database read SIGNOFF PASS for both configurations, 31 checks each, with both planted faults caught (`runs/release_2_1.rst`). The run took 272 minutes on a machine that it
 shared with run R3 and a CI run for its first 70 minutes. The commits after
 40532a8 hold run R4's records and changes to reports, CI and one log line of the route stage,
 which leaves the database as it was.
