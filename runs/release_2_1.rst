@@ -20,6 +20,6 @@ and printed 'not tied inactive'") and ``model_fast_parasitics`` ("the command ex
 printed 'ns against flat'").
 
 The ``drc`` item of the release runs reads "ran 590 KLayout rules" and that the kit's extra rules
-were not run ("this is a release of over 10,000 cells"), and that density was not checked, as in
-release 2.0's release runs. The make's runs of run R4, without ``--release``, ran all 862 KLayout
+were not run ("this is a release of over 10,000 cells"), as in release 2.0's release runs, and
+notes that density was not checked. The make's runs of run R4, without ``--release``, ran all 862 KLayout
 rules on the same GDS with no violation, for both grades.
