@@ -126,32 +126,36 @@ bits of the cavities to run, and set ``CONTROL.run``. The estimator then runs ro
 one for each cavity from 0 to 7. A slot is the update of its cavity followed by one host access,
 and the next slot starts only after it, so updates never overlap.
 
-The events of a slot are listed below for the committed two-lane schedule, which has 166 ROM
-steps. Slot cycle 0 is the cycle in which the cavity's hold bit is sampled, and step ``s`` of the
-schedule executes in slot cycle ``s + 1``. A slot of a held cavity runs for its full length, but its
-update does nothing: no load, store, drive, detuning pair, history record or count. The host access
-is still served.
+The slot cycle of each event is listed below for each lane count (``LANES``). The schedule has 220
+ROM steps with one lane, 166 with two and 164 with three. Slot cycle 0 is the cycle in which the
+cavity's hold bit is sampled, and step ``s`` of the schedule executes in slot cycle ``s + 1``. A
+slot of a held cavity runs for its full length, but its update does nothing: no load, store, drive,
+detuning pair, history record or count. The host access is still served.
 
-=========================================================  ==========
-Event                                                      Slot cycle
-=========================================================  ==========
-hold bit sampled                                           0
-sample snapshot, first state memory read request           1
-last state or noise read request                           89
-first store request of the posterior values                122
-detuning pair pushed (on ``rc_*`` from 144 if the FIFO is  143
-empty)
-last store request                                         165
-``rf_drive_valid`` high, history record committed          166
-host request taken                                         166
-host memory access                                         167
-slot length                                                168
-host response (``host_ack``)                               4 of the next slot
-=========================================================  ==========
+======================================================================  ======  =======  =======
+Event                                                                   1 lane  2 lanes  3 lanes
+======================================================================  ======  =======  =======
+hold bit sampled                                                        0       0        0
+sample snapshot, first state memory read request                        1       1        1
+last state or noise read request                                        130     89       88
+first store request of the posterior values                             157     122      135
+detuning pair pushed                                                    171     143      139
+detuning pair on ``rc_*`` if the FIFO is empty                          172     144      140
+last store request                                                      220     165      163
+``rf_drive_valid`` high, history record committed                       212     166      164
+host request taken, for a request with ``t`` two or more cycles before  220     166      164
+host memory access                                                      221     167      165
+slot length                                                             222     168      166
+host response (``host_ack``), slot cycle of the next slot               4       4        4
+======================================================================  ======  =======  =======
 
-Rounds follow each other back to back (1,344 cycles with two lanes) unless ``ROUND_PERIOD`` is larger, in which
-case a round starts exactly ``ROUND_PERIOD`` cycles after the previous one. ``STATUS.running``
-stays 1 while the estimator waits for the next round.
+A memory request received later (``t`` after slot cycle 164 with two lanes) waits for the next slot.
+
+Slot cycle 0 of cavity 0 falls in ``t+3`` of the write that sets ``CONTROL.run`` (``t`` is defined
+under Access rules). Rounds follow each other back to back (1,776, 1,344 and 1,328 cycles with one,
+two and three lanes) unless ``ROUND_PERIOD`` is larger. A round then starts ``ROUND_PERIOD`` cycles
+after the previous one's start, with ``ROUND_PERIOD`` as it stands during the wait.
+``STATUS.running`` stays 1 while the estimator waits for the next round.
 
 When you clear ``CONTROL.run`` the current slot runs to its end, host access included, and then
 the estimator stops and ``STATUS.running`` falls. A round left unfinished is not completed. Setting
@@ -246,8 +250,8 @@ saturating at 128.
 Access rules
 ------------
 
-- A register write writes byte lane ``n`` only if ``WSTRB[n]`` is set. ``WSTRB = 0`` gives OKAY and
-  no effect.
+- A register write writes byte lane ``n`` only if ``WSTRB[n]`` is set. On a writable register
+  ``WSTRB = 0`` gives OKAY and no effect. The SLVERR rules below apply whatever the strobes.
 - ``STATUS`` clears the fault bits written with 1, and only when ``WSTRB[1]`` is set. It clears the
   drive saturation bits written with 1 only when ``WSTRB[2]`` is set.
   ``HISTORY_CONTROL`` acts only when ``WSTRB[0]`` is set, and reads return 0 with OKAY.
@@ -260,14 +264,18 @@ Access rules
 
 Let ``t`` be the ``clk`` cycle in which the ``clk`` side receives a request. A register write takes
 effect at the end of ``t+1``, and a register read samples its source in ``t+1``. The freeze, dump and
-re-arm requests and the discard clear reach their units in ``t+2``. A register access takes about 4 to 5
-``aclk`` cycles from the address and data handshake to the response.
+re-arm requests and the discard clear reach their units in ``t+2``. The response of a register
+access is presented in the second ``aclk`` cycle after the address and data handshake.
 
 A drive saturation bit is set at the end of the cycle ``d`` in which ``rf_drive_valid`` is high with
 the saturated correction. A read of ``STATUS`` therefore returns the bit when ``t`` is ``d`` or later,
 that is, when it samples in ``d+1`` or later. A read with ``t`` at ``d-1`` or earlier returns the bit as
 it stood before that correction. A clear of the bit that takes effect at the end of ``d``, the same
 edge that sets it, leaves it set. Only a clear with ``t`` at ``d`` or later removes that saturation.
+
+``UPDATE_COUNT`` steps at the end of the cycle in which ``rf_drive_valid`` is high, and
+``ROUND_COUNT`` at the end of the last cycle of the round's eighth slot. A read therefore returns the
+new count when ``t`` is that cycle or later.
 
 ``SAMPLE_T``, ``BIN_BASE`` and ``BIN_SCALE`` take effect at once, because the lanes read them
 straight from the registers. A write while an update runs can therefore give that update the old
@@ -337,9 +345,9 @@ Access while running
 --------------------
 
 While ``STATUS.running`` is 1, memory accesses are served one at a time in the host access of the
-current slot (slot cycle 167), after that update's last store and before the next update's first
-load. An access can therefore wait up to one slot. While the estimator is stopped or waiting for the
-next round, an access is served at once. Reads are always served.
+current slot (slot cycle 167 with two lanes), after that update's last store and before the next
+update's first load. An access can therefore wait up to one slot. While the estimator is stopped or
+waiting for the next round, an access is served at once. Reads are always served.
 
 - A write to offsets 0 to 13 of cavity ``c`` gets SLVERR and has no effect while the estimator is
   running and ``HOLD[c]`` is 0. With ``HOLD[c]`` at 1 it is written, and because the held cavity's
@@ -455,6 +463,8 @@ The slave serves one transfer at a time. A write is accepted only when ``AWVALID
 both high, and then ``AWREADY`` and ``WREADY`` are high together for one cycle. A read is accepted
 when ``ARVALID`` is high. Nothing else is accepted until the ``B`` or ``R`` handshake of the current
 transfer has completed. When a write and a read are both waiting, the kind not served last goes first.
+A kind is waiting when its valids (``AWVALID`` and ``WVALID``, or ``ARVALID``) are high at the
+``aclk`` edge at which the slave chooses, one cycle before the handshake.
 ``BVALID`` and ``RVALID`` stay high with their response until ``BREADY`` or ``RREADY``. Responses are
 OKAY or SLVERR only.
 
@@ -554,7 +564,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - ``CONTROL.run`` cleared during a slot
      - The slot, host access included, runs to its end.
    * - ``ROUND_PERIOD`` written while running
-     - The value at the end of the current round sets the start of the next one.
+     - Takes effect at once. The next round starts when the cycles since the current round's start
+       reach the new value, or with slot cycle 0 in ``t+3`` if they have already passed it.
    * - innovation fault and a W1C of the same ``STATUS`` bit in one cycle
      - The bit stays set.
    * - drive saturation (``rf_drive_valid`` high) and a W1C of the same ``STATUS`` bit taking effect
