@@ -62,6 +62,7 @@ module kenmare_kf #(
   localparam logic [2:0] SOURCE_RECIPROCAL = 3'd3;
 
   // Resets
+  logic                         clk_reset_warning_n;
   logic                         early_reset_n;
   logic                         reset_n;
   logic                         aclk_early_reset_n;
@@ -193,10 +194,15 @@ module kenmare_kf #(
   assign scan_out = '0;
 
   // Reset synchronizers
-  kf_reset_sync u_clk_reset_sync (
+  // Warn the host front end a cycle before the clk logic enters reset, so that it raises no ready
+  // that completes after the reset took hold.
+  kf_reset_sync #(
+    .STAGES (4)
+  ) u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (scan_mode),
     .async_reset_n (rst_n),
+    .warning_n     (clk_reset_warning_n),
     .early_reset_n (early_reset_n),
     .reset_n       (reset_n)
   );
@@ -205,6 +211,7 @@ module kenmare_kf #(
     .clk           (aclk),
     .scan_mode     (scan_mode),
     .async_reset_n (aresetn),
+    .warning_n     (),
     .early_reset_n (aclk_early_reset_n),
     .reset_n       (aclk_reset_n)
   );
@@ -528,6 +535,7 @@ module kenmare_kf #(
     .response_toggle    (response_toggle),
     .response_read_data (response_read_data),
     .response_error     (response_error),
+    .clk_reset_warning  (~clk_reset_warning_n),
     .clk_reset          (clk_reset)
   );
 

@@ -30,6 +30,7 @@ module kf_axil_slave (
   input  logic        response_toggle,
   input  logic [31:0] response_read_data,
   input  logic        response_error,
+  input  logic        clk_reset_warning,
   input  logic        clk_reset
 );
 
@@ -48,12 +49,17 @@ module kf_axil_slave (
 
   // Choose the next transfer, alternating when both kinds wait
   logic write_waiting;
+  logic clk_side_ready;
   logic start_write;
   logic start_read;
 
+  // Start nothing from the cycle before the clk logic enters reset until it has left it, because
+  // the handshake completes one aclk cycle after the start.
+  assign clk_side_ready = ~clk_reset_warning & ~clk_reset;
+
   assign write_waiting = s_axil_awvalid & s_axil_wvalid;
-  assign start_write = (state == IDLE) & ~clk_reset & write_waiting & (~s_axil_arvalid | ~last_write);
-  assign start_read = (state == IDLE) & ~clk_reset & s_axil_arvalid & ~start_write;
+  assign start_write = (state == IDLE) & clk_side_ready & write_waiting & (~s_axil_arvalid | ~last_write);
+  assign start_read = (state == IDLE) & clk_side_ready & s_axil_arvalid & ~start_write;
 
   // Wait after a reset until the clk side has no access left in progress
   always_ff @(posedge aclk or negedge reset_n) begin

@@ -111,6 +111,8 @@ module kf_sequencer #(
   logic [15:0]           round_timer;
   logic                  period_elapsed;
   logic                  run_previous;
+  logic                  stop_pending;
+  logic                  slot_continues;
   logic                  slot_end;
   logic                  round_ending;
   logic [WORD_WIDTH-1:0] rom_word;
@@ -176,6 +178,19 @@ module kf_sequencer #(
   assign slot_end = phase == PHASE_ROUND && slot_cycle == slot_last;
   assign period_elapsed = {1'b0, round_timer} + 17'd1 >= {1'b0, round_period};
 
+  // Remember a clear of run until the slot ends
+  // run can be cleared and set again within a slot. The slot must still be the last one, and the
+  // next round start at cavity 0, so the clear is kept rather than run sampled at the slot's end.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stop_pending <= 1'b0;
+    end else begin
+      stop_pending <= phase == PHASE_ROUND && !slot_end && (stop_pending || !run);
+    end
+  end
+
+  assign slot_continues = run && !stop_pending;
+
   // Step through slots and rounds
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -203,7 +218,7 @@ module kf_sequencer #(
         PHASE_ROUND: begin
           if (!slot_end) begin
             slot_cycle <= slot_cycle + 10'd1;
-          end else if (!run) begin
+          end else if (!slot_continues) begin
             phase <= PHASE_IDLE;
           end else if (cavity != LAST_CAVITY) begin
             cavity <= cavity + 3'd1;
@@ -246,7 +261,7 @@ module kf_sequencer #(
         PHASE_ROUND: begin
           if (!slot_end) begin
             read_cycle <= read_cycle + 10'd1;
-          end else if (run && (cavity != LAST_CAVITY || period_elapsed)) begin
+          end else if (slot_continues && (cavity != LAST_CAVITY || period_elapsed)) begin
             read_cycle <= '0;
           end
         end
@@ -342,7 +357,7 @@ module kf_sequencer #(
   always_comb begin
     case (phase)
       PHASE_IDLE: slot_start = run;
-      PHASE_ROUND: slot_start = slot_end && run && (cavity != LAST_CAVITY || period_elapsed);
+      PHASE_ROUND: slot_start = slot_end && slot_continues && (cavity != LAST_CAVITY || period_elapsed);
       default: slot_start = run && period_elapsed;
     endcase
   end
@@ -574,7 +589,7 @@ module kf_sequencer #(
       round_count <= '0;
     end else if (run && !run_previous) begin
       round_count <= '0;
-    end else if (round_ending) begin
+    end else if (round_ending && !(run && stop_pending)) begin
       round_count <= round_count + 32'd1;
     end
   end
