@@ -196,7 +196,7 @@ power-estimate:
 	@sed -n '1,/^$$/p' $(POWER_DIR)/by_unit.txt
 
 # Tests
-test: test-model test-schedule test-unit test-formal test-equivalence check-reset test-function test-flow
+test: test-model test-schedule test-unit test-control test-formal test-equivalence check-reset test-function test-flow
 
 test-model:
 	@echo "== model tests"
@@ -218,6 +218,15 @@ test-schedule:
 test-unit:
 	@echo "== unit benches"
 	tests/unit/run
+
+# AXI4-Lite handshakes across a clk reset and CONTROL.run cleared and set within a slot, on the
+# working tree's RTL. CONTROL_RTL names another RTL folder.
+CONTROL_RTL ?= rtl
+CONTROL_DIR ?= build/control
+.PHONY: test-control
+test-control:
+	@echo "== control bench"
+	tests/control/run --rtl $(CONTROL_RTL) --build $(CONTROL_DIR) --threads $(THREADS)
 
 # Working tree's RTL against release 2.0's under the locked bench, compared at the ports in every
 # clk and aclk cycle. Release 2.0 is commit 8c78ad2 (tag v2.0), named by its hash so that a clone

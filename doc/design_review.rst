@@ -69,12 +69,15 @@ just below a rounding tie), which covers arithmetic cases that no review case na
      - medium
      - Each domain's reset state reaches the other as a registered signal, and the registers that
        feed the other domain are reset synchronously. After an ``aclk`` reset the front end waits
-       until the ``clk`` side is idle. A ``clk`` reset gives SLVERR, also to a transfer accepted in
-       the two cycles in which it takes hold. A write in flight at either reset may or may not take
-       effect.
+       until the ``clk`` side is idle. The front end starts no transfer from one ``clk`` cycle
+       before the ``clk`` logic enters reset (the fourth edge after ``rst_n`` falls), so no
+       handshake completes after it, and a transfer accepted before gets SLVERR. A write in flight
+       at either reset may or may not take effect.
      - Testbench ``+test=resets`` and ``+test=resets +aclk_delay_ns=0.5 +aclk_phase=1``: each reset
        alone with a read pending, an access right after each reset, and an ``aclk`` reset at idle
-       followed by a write and a read offered together.
+       followed by a write and a read offered together. ``make test-control``: the fall of
+       ``rst_n`` swept over 24 ``clk`` offsets of back-to-back writes and reads, on both ``aclk``
+       phases.
    * - 6
      - ``T``, the bin ``base`` and ``scale`` have no path into the lanes, and the bin none to the gain
        address. The transition rows need six coefficients used eight or nine times each, and

@@ -402,9 +402,11 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are asynchronous and
 active low. Each port is sampled on its own clock by ``kf_reset_sync``, for assertion as well as for
-release, so the logic enters reset at the third edge of that clock after the port falls and leaves it
-at the third edge after the port rises. The SRAM enables are cleared one cycle earlier, so that an
-SRAM access already issued completes. Because assertion is synchronized, a reset never reaches the
+release. The ``clk`` logic enters reset at the fourth ``clk`` edge after ``rst_n`` falls and leaves
+it at the fourth edge after ``rst_n`` rises, and the ``aclk`` logic does so at the third ``aclk``
+edge. The SRAM enables are cleared one cycle earlier, so that an SRAM access already issued
+completes. The AXI4-Lite front end starts no transfer from one cycle before that, so no handshake
+completes after the ``clk`` logic has entered reset. Because assertion is synchronized, a reset never reaches the
 logic while its clock is stopped.
 
 - Hold each reset port low for at least four cycles of its own clock with that clock running.
@@ -428,7 +430,7 @@ interface specification (section Resets).
        ``rf_drive_valid``, ``rc_valid`` and ``m_axis_tvalid`` go low and the data outputs go to 0.
        The sample table and the detuning FIFO are emptied, and a dump in progress ends without
        ``m_axis_tlast``. The SRAM contents are kept and the history ring is frozen. An AXI4-Lite
-       transfer accepted before or while the reset takes hold ends with SLVERR and read data 0,
+       transfer accepted before the reset takes hold ends with SLVERR and read data 0,
        unless its response was already on its way, and a write that ends with SLVERR may or may not
        have taken effect. A cavity's covariance can be left
        torn, so software must reload offsets 0 to 13 of each cavity before it clears that cavity's

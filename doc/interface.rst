@@ -111,8 +111,9 @@ Every rising edge of ``aclk`` must coincide with a rising edge of ``clk``, withi
 between the pins. The block uses no synchronizer between the two clocks.
 
 Each reset port is sampled by a synchronizer on its own clock, for assertion as well as release. The
-block's logic enters reset at the third edge of that clock after the port falls, and leaves it at
-the third edge after the port rises. SRAM accesses issued before that point complete. Hold each
+``clk`` logic enters reset at the fourth ``clk`` edge after ``rst_n`` falls and leaves it at the
+fourth edge after ``rst_n`` rises. The ``aclk`` logic does so at the third ``aclk`` edge after
+``aresetn`` falls or rises. SRAM accesses issued before that point complete. Hold each
 reset port low for at least four cycles of its clock with the clock running, and at power-up assert
 both resets with both clocks running. Keep ``scan_en`` and ``scan_mode`` at 0 in operation.
 
@@ -158,8 +159,10 @@ after the previous one's start, with ``ROUND_PERIOD`` as it stands during the wa
 ``STATUS.running`` stays 1 while the estimator waits for the next round.
 
 When you clear ``CONTROL.run`` the current slot runs to its end, host access included, and then
-the estimator stops and ``STATUS.running`` falls. A round left unfinished is not completed. Setting
-``run`` again starts a new round at cavity 0 and clears ``ROUND_COUNT``.
+the estimator stops and ``STATUS.running`` falls. This holds even if ``run`` is set again before
+the slot ends. A round left unfinished is not completed. Setting ``run`` again starts a new round at
+cavity 0 and clears ``ROUND_COUNT``. If the estimator has not yet stopped, slot cycle 0 of that
+round falls in the second cycle after the last cycle of the stopping slot.
 
 
 RF samples
@@ -473,8 +476,8 @@ Resets
 ======
 
 No port accepts a transfer while the logic behind it is in reset. The reset of one domain alone has
-these outcomes, counted from the point at which the block's logic enters reset (the third edge after
-the port falls):
+these outcomes, counted from the point at which the block's logic enters reset (the fourth ``clk``
+edge after ``rst_n`` falls, or the third ``aclk`` edge after ``aresetn`` falls):
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +501,10 @@ the port falls):
    * - memories
      - Contents kept. The history ring is frozen as described above.
    * - AXI4-Lite
-     - No ready is raised while the ``clk`` side is in reset. The front end learns of the reset
-       through a registered signal, so it can still accept a transfer in the two ``clk`` cycles in
-       which the reset takes hold. Such a transfer completes with SLVERR, read data 0, and has no
-       effect. A transfer accepted before, or waiting for its memory access, also gets SLVERR with
-       read data 0. A transfer whose response was already on its way when the reset began can end
+     - The front end starts no transfer from the ``clk`` cycle before the logic enters reset, so
+       no handshake completes after that edge, and no ready is raised while the ``clk`` side is in
+       reset. A transfer accepted at or before that edge, or waiting for its memory access, gets
+       SLVERR with read data 0. A transfer whose response was already on its way when the reset began can end
        with OKAY or SLVERR. A write that ends with SLVERR here may or may not have taken effect.
    * - first access after
      - Held off with ready low until the front end sees the ``clk`` side out of reset, 1 to 2
@@ -562,7 +564,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - AXI4-Lite write and read waiting together
      - One at a time, alternating between the kinds.
    * - ``CONTROL.run`` cleared during a slot
-     - The slot, host access included, runs to its end.
+     - The slot, host access included, runs to its end, and the estimator then stops, also when
+       ``run`` is set again before the end. A round whose eighth slot ends after ``run`` was set
+       again is not counted.
    * - ``ROUND_PERIOD`` written while running
      - Takes effect at once. The next round starts when the cycles since the current round's start
        reach the new value, or with slot cycle 0 in ``t+3`` if they have already passed it.
@@ -588,7 +592,6 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - ``clk`` reset during a dump
      - The stream ends without ``m_axis_tlast``.
    * - any access while the ``clk`` side is in reset
-     - Held off, or SLVERR if already accepted (a write may or may not have taken effect). A
-       transfer accepted in the two ``clk`` cycles in which the reset takes hold gets SLVERR.
+     - Held off, or SLVERR if already accepted (a write may or may not have taken effect).
    * - transfer in flight at an ``aclk`` reset
      - No response, and the write may or may not take effect.

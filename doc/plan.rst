@@ -515,11 +515,16 @@ Resets
 ------
 
 Each domain has its own asynchronous active-low reset port (``rst_n`` for ``clk``, ``aresetn`` for
-``aclk``). ``kf_reset_sync`` synchronizes both the assertion and the release. The port passes
-through ``reset_meta`` and ``reset_sync`` to ``early_reset_n`` two cycles later, and through
-``reset_delay`` to ``reset_n`` one cycle after that. The SRAM enables are cleared by
-``early_reset_n``, and every other flop with a reset uses ``reset_n`` on its asynchronous reset
-pin. In ``scan_mode`` both outputs follow the port. Because assertion is synchronized, the clock
+``aclk``). ``kf_reset_sync`` synchronizes both the assertion and the release. On ``aclk`` the port
+passes through ``reset_meta`` and ``reset_sync`` to ``early_reset_n`` two cycles later, and through
+``reset_delay`` to ``reset_n`` one cycle after that. On ``clk`` a fourth stage (``reset_final``)
+follows, so ``early_reset_n`` comes from ``reset_delay`` three cycles after the port and ``reset_n``
+four cycles after it. The SRAM enables are cleared by ``early_reset_n``, and every other flop with a
+reset uses ``reset_n`` on its asynchronous reset pin. The ``clk`` synchronizer also gives
+``warning_n``, low while any of its last three stages is low. The front end starts no transfer while
+it is low or ``clk_reset`` is high, because a transfer started one ``aclk`` cycle earlier completes
+its handshake in the next, and so no handshake completes after the ``clk`` logic has entered reset.
+In ``scan_mode`` every output follows the port. Because assertion is synchronized, the clock
 must run while the port is low, for at least four cycles, or the reset never reaches the logic.
 
 Each domain's reset state reaches the other as a registered signal (``clk_reset`` and

@@ -81,8 +81,17 @@ module kenmare_kf (
   logic [31:0]        reference_s_axil_rdata;
   logic [1:0]         reference_s_axil_rresp;
 
+  // Delay release 2.0's rst_n by one clk cycle
+  // Its clk synchronizer has three stages and the working tree's four, so the delay makes both
+  // enter and leave reset at the same edge.
+  logic reference_rst_n;
+
+  always @(posedge clk)
+    reference_rst_n <= rst_n;
+
   r20_kenmare_kf u_reference (
     .*,
+    .rst_n          (reference_rst_n),
     .scan_out       (reference_scan_out),
     .rf_drive_valid (reference_rf_drive_valid),
     .rf_drive_cavity(reference_rf_drive_cavity),

@@ -40,6 +40,7 @@ module gain_side #(
 
   localparam int READ_PORTS = 2 * LANES + 1;
 
+  logic                         clk_reset_warning_n;
   logic                         early_reset_n;
   logic                         reset_n;
   logic                         host_ack;
@@ -101,10 +102,13 @@ module gain_side #(
   logic [LANES-1:0][4:0]        lane_result_destination;
 
   // Wire the blocks as kenmare_kf does, with the scan inputs low
-  kf_reset_sync u_clk_reset_sync (
+  kf_reset_sync #(
+    .STAGES (4)
+  ) u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (1'b0),
     .async_reset_n (rst_n),
+    .warning_n     (clk_reset_warning_n),
     .early_reset_n (early_reset_n),
     .reset_n       (reset_n)
   );
@@ -391,8 +395,9 @@ module gain_miter #(
   assign state_agrees =
     `SAME(u_clk_reset_sync.reset_meta) && `SAME(u_clk_reset_sync.reset_sync) &&
     `SAME(u_clk_reset_sync.reset_delay) &&
+    `SAME(u_clk_reset_sync.gen_fourth_stage.reset_final) &&
     `SAME(u_sequencer.phase) && `SAME(u_sequencer.cavity) && `SAME(u_sequencer.slot_cycle) &&
-    `SAME(u_sequencer.read_cycle) &&
+    `SAME(u_sequencer.read_cycle) && `SAME(u_sequencer.stop_pending) &&
     `SAME(u_sequencer.skip) && `SAME(u_sequencer.round_timer) && `SAME(u_sequencer.step_active) &&
     `SAME(u_sequencer.step_word) && `SAME(u_sequencer.step_load_source) && `SAME(u_sequencer.read_select) &&
     `SAME(u_sequencer.read_use) && `SAME(u_sequencer.response_enable) && `SAME(u_sequencer.count_enable) &&

@@ -45,6 +45,7 @@ module host_side #(
 );
 
   logic        scan_en;
+  logic        clk_reset_warning_n;
   logic        early_reset_n;
   logic        reset_n;
   logic        aclk_early_reset_n;
@@ -88,10 +89,13 @@ module host_side #(
   // Wire the blocks as kenmare_kf does, with scan_mode and scan_en low
   assign scan_en = 1'b0;
 
-  kf_reset_sync u_clk_reset_sync (
+  kf_reset_sync #(
+    .STAGES (4)
+  ) u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (1'b0),
     .async_reset_n (rst_n),
+    .warning_n     (clk_reset_warning_n),
     .early_reset_n (early_reset_n),
     .reset_n       (reset_n)
   );
@@ -100,6 +104,7 @@ module host_side #(
     .clk           (aclk),
     .scan_mode     (1'b0),
     .async_reset_n (aresetn),
+    .warning_n     (),
     .early_reset_n (aclk_early_reset_n),
     .reset_n       (aclk_reset_n)
   );
@@ -134,6 +139,7 @@ module host_side #(
     .response_toggle,
     .response_read_data,
     .response_error,
+    .clk_reset_warning (~clk_reset_warning_n),
     .clk_reset
   );
 
@@ -214,7 +220,8 @@ module host_miter (
 
   assign state_agrees =
     `SAME(u_clk_reset_sync.reset_meta) && `SAME(u_clk_reset_sync.reset_sync) &&
-    `SAME(u_clk_reset_sync.reset_delay) && `SAME(u_aclk_reset_sync.reset_meta) &&
+    `SAME(u_clk_reset_sync.reset_delay) &&
+    `SAME(u_clk_reset_sync.gen_fourth_stage.reset_final) && `SAME(u_aclk_reset_sync.reset_meta) &&
     `SAME(u_aclk_reset_sync.reset_sync) && `SAME(u_aclk_reset_sync.reset_delay) &&
     `SAME(u_axil_slave.state) && `SAME(u_axil_slave.last_write) && `SAME(u_axil_slave.s_axil_awready) &&
     `SAME(u_axil_slave.s_axil_wready) && `SAME(u_axil_slave.s_axil_arready) &&

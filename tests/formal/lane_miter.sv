@@ -21,6 +21,7 @@ module lane_side #(
   input  logic [LANES-1:0][31:0] bypass
 );
 
+  logic        clk_reset_warning_n;
   logic        early_reset_n;
   logic        reset_n;
   logic        result_valid;
@@ -30,10 +31,13 @@ module lane_side #(
   logic [31:0] result_write_select;
 
   // Wire the blocks as kenmare_kf does, with the scan inputs low
-  kf_reset_sync u_clk_reset_sync (
+  kf_reset_sync #(
+    .STAGES (4)
+  ) u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (1'b0),
     .async_reset_n (rst_n),
+    .warning_n     (clk_reset_warning_n),
     .early_reset_n (early_reset_n),
     .reset_n       (reset_n)
   );
@@ -87,7 +91,8 @@ module lane_miter #(
 
   assign state_agrees =
     `SAME(u_clk_reset_sync.reset_meta) && `SAME(u_clk_reset_sync.reset_sync) &&
-    `SAME(u_clk_reset_sync.reset_delay) && `SAME(gen_lane.u_lane.stage_write) &&
+    `SAME(u_clk_reset_sync.reset_delay) &&
+    `SAME(u_clk_reset_sync.gen_fourth_stage.reset_final) && `SAME(gen_lane.u_lane.stage_write) &&
     `SAME(gen_lane.u_lane.stage_valid[2:0]) && `SAME(gen_lane.u_lane.multiply_enable);
 
   // Show that the adder stages of the two copies do differ

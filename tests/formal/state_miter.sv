@@ -13,14 +13,18 @@ module state_side #(
   output logic [63:0] read_data
 );
 
+  logic clk_reset_warning_n;
   logic early_reset_n;
   logic reset_n;
 
   // Wire the blocks as kenmare_kf does, with the scan inputs low
-  kf_reset_sync u_clk_reset_sync (
+  kf_reset_sync #(
+    .STAGES (4)
+  ) u_clk_reset_sync (
     .clk           (clk),
     .scan_mode     (1'b0),
     .async_reset_n (rst_n),
+    .warning_n     (clk_reset_warning_n),
     .early_reset_n (early_reset_n),
     .reset_n       (reset_n)
   );
@@ -80,6 +84,7 @@ module state_miter (
   assign state_agrees =
     `SAME(u_clk_reset_sync.reset_meta) && `SAME(u_clk_reset_sync.reset_sync) &&
     `SAME(u_clk_reset_sync.reset_delay) &&
+    `SAME(u_clk_reset_sync.gen_fourth_stage.reset_final) &&
     `SAME(gen_memory.u_state_memory.sram_enable) && `SAME(gen_memory.u_state_memory.sram_write) &&
     `SAME(gen_memory.u_state_memory.sram_read) && `SAME(gen_memory.u_state_memory.sram_address) &&
     `SAME(gen_memory.u_state_memory.sram_data) && `SAME(gen_memory.u_state_memory.sram_halves) &&

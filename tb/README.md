@@ -32,23 +32,54 @@ A run passes when its last line is `BENCH PASS`. You choose a run with `+test=NA
 The arithmetic units have their own benches in `tests/unit`, which `make test-unit` runs against
 vectors from the model.
 
-## Mutants that no port sequence reaches
+## Control bench
 
-The sign-off's mutants check leaves four survivors in its draw. No test can catch any of them,
-because no sequence at the ports of the block shows the change. Each is instead proven equivalent to
-the RTL at the outputs of its part of the block. Two of them only keep a clock gate open for longer,
-so they cost power and change no function.
+The bench `kenmare_kf_control_tb` in `tests/control` checks two control rules of the interface
+specification. No port may accept a transfer while the logic behind it is in
+reset, and a clear of `CONTROL.run` must stop the estimator at the end of the slot even when run is
+set again before the slot ends. It drives the block through its ports with its own clocks and
+AXI4-Lite master, presents no samples and keeps `rc_ready` and `m_axis_tready` high. aclk is clk
+divided by two with no delay, and `+aclk_phase=1` shifts it by one clk cycle. `make test-control`
+builds the bench with Verilator as `tests/equivalence/run` does and runs both tests on both aclk
+phases. Give `--rtl DIR` to run it on another RTL folder:
+
+    tests/control/run
+    tests/control/run --rtl /path/to/rtl --build /tmp/control
+
+A run passes when its last line is `BENCH PASS` and its summary line shows no failure. The script
+ends with `PASS control:` or `FAIL control:` and fails on a missing tool, a build error, a timeout or
+a log it cannot read.
+
+| run | what it checks |
+|---|---|
+| `reset_sweep` | A clk reset alone, with aresetn high, in the middle of writes to `SAMPLE_T` and reads of `HOLD` offered back to back with `BREADY` and `RREADY` high. rst_n falls a third of a period after clk edge c and rises a quarter period after edge c+6, so the clk logic enters reset at edge E = c+4 and leaves it at L = c+10. c is swept over 24 successive clk offsets. A handshake at an aclk edge in (E, L] fails. Every transfer must get exactly one response, and every transfer handshaken after L must get OKAY. A read of `HOLD` returns 0x000000FF with OKAY and 0 with SLVERR, and `SAMPLE_T` read back after the traffic must hold the last write handshaken after L. It prints every offset and, per phase, the offsets with handshakes in (E, L] and the transfers completed. |
+| `run_restart` | With `HOLD` and `ROUND_PERIOD` at 0 and run set, cavity 0's drive output comes in t+169 and rounds follow back to back. Clearing run alone in cavity 3's slot lets that slot's drive output come, then none for two slots. `STATUS.running` then reads 0 and `ROUND_COUNT` is unchanged, and setting run again gives cavity 0's drive in t+169. Fourteen cases then clear and set run back to back within the slot of cavity 3 or 7, with the clear near slot cycles 10, 50, 100 and 150 or the set aimed at slot cycles 165, 166 and 167. Each case needs the stopped slot's drive output, then cavity 0's 169 cycles later with none between. `ROUND_COUNT` must read 0 after the new round's first drive output and 40 cycles before its last, and 1 once its eighth slot has ended. |
+
+The bench reads the run flop and the sequencer's slot counter only to report in which slot cycle
+each write took effect. Every verdict comes from the ports and the register reads. With aclk
+aligned to clk, phase 1 moves the traffic one clk cycle against rst_n, so its sweep repeats phase
+0's with the offsets shifted by one. In `run_restart` both phases place the writes alike.
+
+## Mutants that the locked bench does not catch
+
+The sign-off's mutants check leaves four survivors in its draw: 9, 11, 102 and 104. It proves
+mutants 12 and 19 equivalent itself. Mutant 104 is caught by the control bench. No port sequence
+shows the other three, so each is instead proven equivalent to the RTL at the outputs of its part of
+the block by `tests/formal/run`, whose cases keep the numbers of an earlier draw (`mutant_8`,
+`mutant_10` and `mutant_101`). Two of them only keep a clock gate open for longer, so they cost
+power and change no function. `mutant_19` proves the draw's mutant 19 as well.
 
 | mutant | change | effect inside the block | why no output shows it |
 |---|---|---|---|
-| 8 | `rtl/kf_gain_memory.sv:39`, `request && !write && early_reset_n` stuck at 1 in `sram_read` | The gain SRAMs see A_REN during writes, so a host write passes the written word to the SRAM output, where the RTL keeps the last word read. The capture gates also open in every cycle. A_REN does nothing without A_MEN, so the reset term changes nothing. | The lanes use a gain word at schedule steps 137, 138, 143, 144, 149 and 150, four cycles after the schedule's own gain reads at steps 133, 139 and 145. A host read uses the word four cycles after its own read. Host writes come in the host slot after step 165 or between rounds, so a read always replaces the passed-through word before anything uses it. |
-| 10 | `rtl/kf_lane.sv:55`, `stage_valid[3]` of lane 1 stuck at 1 | The adder's clock gate opens in every cycle, and `result_valid` is always high. | The adder's stages load only from the stage before, so the extra loads reach only stages that hold no valid operation. kenmare_kf leaves `result_valid` open, writes a result only with `result_write`, and takes a bypass only from a valid result. |
-| 19 | `rtl/kf_state_memory.sv:69`, `read_data_load` never reset | The read data gate can stay closed until the first clk edge of a reset. | `read_data` is held by its own reset in that cycle, and `read_data_load` takes the reset value of `capture_load` at the first clk edge of every reset. |
-| 101 | `rtl/kf_control_registers.sv:364`, `!busy && aclk_reset` stuck at 1 in `request_seen` | `request_seen` follows `request_toggle` in every cycle, also while an access is in progress. | The aclk side changes the toggle during an access only through an aclk reset, which raises `aclk_reset` in the same cycle. The access is then cancelled and answered with the current toggle, and both designs hold the same `request_seen` again. During a clk reset the RTL can still accept a stale request into the write data register, but the next access reloads it before the sequencer reads it. |
+| 9 (`mutant_8`) | `rtl/kf_gain_memory.sv:39`, `request && !write && early_reset_n` stuck at 1 in `sram_read` | The gain SRAMs see A_REN during writes, so a host write passes the written word to the SRAM output, where the RTL keeps the last word read. The capture gates also open in every cycle. A_REN does nothing without A_MEN, so the reset term changes nothing. | The lanes use a gain word at schedule steps 137, 138, 143, 144, 149 and 150, four cycles after the schedule's own gain reads at steps 133, 139 and 145. A host read uses the word four cycles after its own read. Host writes come in the host slot after step 165 or between rounds, so a read always replaces the passed-through word before anything uses it. |
+| 11 (`mutant_10`) | `rtl/kf_lane.sv:55`, `stage_valid[3]` of lane 1 stuck at 1 | The adder's clock gate opens in every cycle, and `result_valid` is always high. | The adder's stages load only from the stage before, so the extra loads reach only stages that hold no valid operation. kenmare_kf leaves `result_valid` open, writes a result only with `result_write`, and takes a bypass only from a valid result. |
+| 19 (`mutant_19`) | `rtl/kf_state_memory.sv:69`, `read_data_load` never reset | The read data gate can stay closed until the first clk edge of a reset. | `read_data` is held by its own reset in that cycle, and `read_data_load` takes the reset value of `capture_load` at the first clk edge of every reset. |
+| 102 (`mutant_101`) | `rtl/kf_control_registers.sv:364`, `!busy && aclk_reset` stuck at 1 in `request_seen` | `request_seen` follows `request_toggle` in every cycle, also while an access is in progress. | The aclk side changes the toggle during an access only through an aclk reset, which raises `aclk_reset` in the same cycle. The access is then cancelled and answered with the current toggle, and both designs hold the same `request_seen` again. During a clk reset the RTL can still accept a stale request into the write data register, but the next access reloads it before the sequencer reads it. |
 
-Mutant 14 of the draw (`step_load_source` in `rtl/kf_sequencer.sv:310` never reset) also survives.
-It changes `load_source` for one cycle at the start of a reset, while `load_write_select` is held at
-zero by its reset, so no register is written and no output changes. It has no proof here.
+Mutant 104 (`rtl/kf_sequencer.sv:192`, `stop_pending` stuck at 0 in `slot_continues`) loses a clear
+of `CONTROL.run` that is set again within the slot. The locked bench never does that. The control bench, run
+once on a copy of the RTL with this change, fails `run_restart` in both phases (the next drive
+output is of cavity 4 after 168 cycles instead of cavity 0 after 169).
 
 ### Running the proofs
 
