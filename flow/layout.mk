@@ -189,6 +189,13 @@ ECO_BUFFER_SLEW ?= 0.6
 # worst clock pin (232 / 148.85 ps), less 7% for the neighbours that an ECO route moves (run P14
 # read 151.62 ps on the same pin).
 ECO_CLOCK_SLEW_SLOW ?= 0.217
+# Delay cells that the last round may put in place of the first buffer of a lane register chain
+# whose registers miss the setup margin, smallest first. Over sg13g2_buf_4 they add about 0.07 and
+# 0.15 ns at the slow corner and 0.03 and 0.065 ns at the fast one (Liberty, at the smallest load
+# and input slew), within what the paths from those registers and into them spare (run R6's
+# extraction: at least +0.60 ns of setup from lane 0's product registers, +0.167 ns of hold into
+# them at the fast corner).
+ECO_SKEW_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
 LAYOUT_EXPORTS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST \
   FLOW_SDC SYNTH_NETLIST LAYOUT_DIR LAYOUT_THREADS PYTHON_EXE FLOW_HOME \
@@ -252,6 +259,7 @@ ROUTE_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ROUTE_LAYER_ADJUSTMENTS)' ROUTE_SETUP_MAR
   ROUTE_CLOCK_NDR=$(ROUTE_CLOCK_NDR) ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) LAYOUT_THREADS=$(ROUTE_THREADS)
 ECO_ENV = ROUTE_LAYER_ADJUSTMENTS='$(ECO_LAYER_ADJUSTMENTS)' ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
   ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_BUFFER_SLEW=$(ECO_BUFFER_SLEW) ECO_CLOCK_SLEW_SLOW=$(ECO_CLOCK_SLEW_SLOW) \
+  ECO_SKEW_CELLS='$(ECO_SKEW_CELLS)' \
   DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
   ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_ALLOW_OVERFLOW=$(ECO_ALLOW_OVERFLOW) \
   LAYOUT_THREADS=$(ROUTE_THREADS)

@@ -333,6 +333,86 @@ proc net_clock_slew {net} {
   return $worst
 }
 
+# Clock a lane register later where its own setup misses the margin
+# The lanes' product and result registers are clocked through chains of two sink buffers
+# (lane_clock_delay_*, flow/cts.tcl), since the stages that start at them have time to spare. Where
+# a register on such a chain misses the margin on the extraction, the chain's first buffer, which
+# drives only the second, becomes the smallest delay cell of ECO_SKEW_CELLS that brings every
+# register of the leaf net to the margin, else the one that gains most. A cell is kept only where
+# eco_state_kept holds, so the paths from the registers keep their setup and hold its margin. The
+# second buffer still drives the registers, so their clock slew stays as it was.
+proc chain_first_buffer {endpoint} {
+  set clock [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "lib_pin_name == CLK"]
+  if {[llength $clock] != 1} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match lane_clock_delay_* [get_full_name [get_cells -of_objects $driver]]]} {
+    return ""
+  }
+  set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  set first [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $first] != 1 || ![string match lane_clock_delay_* [get_full_name [get_cells -of_objects $first]]] ||
+      [llength [get_pins -of_objects [get_nets -of_objects $first] -filter "direction == input"]] != 1} {
+    return ""
+  }
+  return [list [get_full_name [get_cells -of_objects $first]] [get_full_name [get_nets -of_objects $clock]]]
+}
+
+# Worst setup slack into the registers of a leaf clock net
+proc leaf_setup_slack {net} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set data [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
+    if {[llength $data] == 1} {
+      set worst [expr {min($worst, [endpoint_setup_slack [get_full_name $data]])}]
+    }
+  }
+  return $worst
+}
+
+proc skew_lane_chains_on_extraction {margin hold_margin} {
+  set chains [dict create]
+  foreach entry [paths_below $margin] {
+    set chain [chain_first_buffer [lindex $entry 0]]
+    if {$chain ne ""} {
+      dict set chains {*}$chain
+    }
+  }
+  set skewed 0
+  dict for {name net} $chains {
+    set inst [get_cells $name]
+    set original [get_property $inst ref_name]
+    set before [leaf_setup_slack $net]
+    if {$before >= $margin} {
+      continue
+    }
+    set state [eco_state]
+    set best_cell $original
+    set best $before
+    foreach cell $::env(ECO_SKEW_CELLS) {
+      replace_cell $inst $cell
+      set trial [leaf_setup_slack $net]
+      if {$trial > $best + 0.002 && [eco_state_kept $state $before $hold_margin]} {
+        set best $trial
+        set best_cell $cell
+        if {$trial >= $margin} {
+          break
+        }
+      }
+    }
+    replace_cell $inst $best_cell
+    if {$best_cell ne $original} {
+      incr skewed
+      layout_log [format "lane clock skew: %s %s -> %s, registers of %s %.3f -> %.3f ns" \
+        $name $original $best_cell $net $before $best]
+    } else {
+      layout_log [format "MISS: lane clock skew: no cell of ECO_SKEW_CELLS helps the registers of %s (%.3f ns)" $net $before]
+    }
+  }
+  return $skewed
+}
+
 # The whole repair: first the buffers, while the resizer's view of the parasitics is still the
 # one it estimated and read (it refuses to insert a buffer once the timer has resized cells on its
 # own: EST-0104, inconsistent parasitics state), then the resizes. A slew or capacitance miss that
@@ -343,6 +423,7 @@ proc repair_on_extraction {margin hold_margin prefix} {
   incr buffered [buffer_on_extraction $margin $hold_margin $prefix]
   set resized [repair_electrical_on_extraction 0 $prefix]
   incr resized [resize_on_extraction $margin $hold_margin 4]
+  incr resized [skew_lane_chains_on_extraction $margin $hold_margin]
   incr resized [resize_clock_drivers_on_extraction $hold_margin]
   layout_log "repair on the extraction: $buffered buffers, $resized cells resized"
 }
