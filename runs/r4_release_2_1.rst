@@ -374,3 +374,28 @@ Not checked
   not time them in either mode.
 - The ``--release`` runs of both configurations (SIGNOFF PASS, 31 checks each) are in
   ``runs/release_2_1.rst``.
+
+Run R5: the closing command again, at commit 3bc2cce
+----------------------------------------------------
+
+Run R5 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3bc2cce (release
+2.1's RTL and flow with the fixed cell-class patterns of 8739c18 and the later records, reports
+and CI), with the locked files copied in (LOCK PASS) and an empty build folder, not changed during
+the run. It started at 09:51:59 UTC and ended at 12:55:39 UTC with **exit status 0** after 184
+minutes, at ``nice 15`` on a machine that it shared with runs R6 and R7, an ECO trial and a CI
+run for most of that time.
+
+::
+
+   SIGNOFF PASS kenmare_kf_130: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS kenmare_kf: 30 passed; not applicable: frozen, rebuilt, levels, record
+   cell_classes: every class as in the table above (46,315 cells, 829,092 um2), make status 0
+
+Every flow line of the table under Stages came out as run R4's, from synthesis (36,707 cells,
+612,118 um2) and the clock tree (-0.452 ns setup, +0.042 ns hold; R4 read -0.453 ns) to the
+finish (46,315 cells, 829,092 um2, the same -0.574 ns on the ``scan_mode`` paths); the detailed
+route's line reads "after iteration 9", the count fixed at 6e060a6, for the same route. Both
+sign-offs read R4's slack table to the picosecond (``scripts/slack_table.py`` on both
+``report.json`` files), and the recorded figures equal R4's, so ``--record`` left
+``runs/signoff.csv`` unchanged. R4's databases were not kept, so the two runs' files were not
+compared byte for byte.

@@ -385,3 +385,15 @@ folder under the run's name.
        and routing clean at both sign-offs
      - 761,794 placed; 824,714 at global route; 829,092 at sign-off
      - 42,369 placed; 46,315 at sign-off (no fill)
+   * - R5 (``r4_release_2_1.rst``), the closing command again at the head of release 2.1
+     - 3bc2cce from an empty build folder, not changed during the run
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for ``kenmare_kf_130`` and
+       ``kenmare_kf``, every own check passed, exit 0 after 184 minutes on a shared machine
+     - -0.057 placed; -0.452 at the clock tree; -0.165 at global route; +0.185 at sign-off at
+       130 MHz, +0.727 at 120 MHz, as run R4
+     - -0.06 placed; -3.70 at global route; 0 at both sign-offs
+     - +0.037 (fast, output hold) at both sign-offs
+     - 0 at global route (37.83%)
+     - as run R4
+     - 829,092 at sign-off
+     - 46,315 at sign-off (no fill)
