@@ -398,4 +398,5 @@ route's line reads "after iteration 9", the count fixed at 6e060a6, for the same
 sign-offs read R4's slack table to the picosecond (``scripts/slack_table.py`` on both
 ``report.json`` files), and the recorded figures equal R4's, so ``--record`` left
 ``runs/signoff.csv`` unchanged. R4's databases were not kept, so the two runs' files were not
-compared byte for byte.
+compared byte for byte. The mutant check of both sign-offs read 27 of 30 caught and 2 proven
+equivalent by sign-off itself (survivors 8, 10, 14 and 101), and 19 of 20.
