@@ -278,10 +278,12 @@ SIGNOFF_FLAGS ?=
 # Sign off one final database at both grades, side by side, then run every project check, and fail
 # at the end if any of them failed. The views are written meanwhile, since none reads the other.
 # The background makes take the final database as made (-o), so that only one make checks the
-# stage stamps.
+# stage stamps. A view that is not newer than the final database is removed first, since -o also
+# keeps such a view from being written again after a restart that changed the database.
 signoff: $(SYNTH_NETLIST) $(FINAL_ODB)
 	@status=0; \
 	mkdir -p $(LAYOUT_LOGS); \
+	if [ -d $(VIEW_DIR) ]; then find $(VIEW_DIR) -maxdepth 1 -type f ! -newer $(FINAL_ODB) -print -delete; fi; \
 	echo "== hand-off views (log in $(LAYOUT_LOGS)/views.log)"; \
 	$(MAKE) --no-print-directory -o $(FINAL_ODB) views > $(LAYOUT_LOGS)/views.log 2>&1 & views=$$!; \
 	echo "== sign-off at 120 MHz (log in $(LAYOUT_LOGS)/signoff_120.log)"; \

@@ -397,3 +397,29 @@ folder under the run's name.
      - as run R4
      - 829,092 at sign-off
      - 46,315 at sign-off (no fill)
+   * - R6 (``r7_release_2_2.rst``), first closing run of release 2.2
+     - 8db950d (the control fixes) from an empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``, stopped during sign-off after the 130 MHz slack
+       check failed on one endpoint (-0.024 ns into ``u_lane[0].product[26]``)
+     - -0.324 placed; -0.498 at the clock tree; -0.408 at global route; -0.024 extracted and at
+       sign-off at 130 MHz
+     - -5.14 placed; -10.26 at global route
+     - +0.036 at the clock tree; +0.042 (fast) extracted
+     - 0 at global route (37.12%)
+     - router violations 0 after the 13th iteration and after each ECO round
+     - 763,452 placed; 829,776 at the finish
+     - 42,470 placed; 46,355 at the finish
+   * - R7 (``r7_release_2_2.rst``), the closing run of release 2.2
+     - f12ec7e (the ECO's lane clock skew) in run R6's clone, restarted by make from the first ECO
+       round on run R6's databases
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for ``kenmare_kf_130`` and
+       ``kenmare_kf``, every own check passed, exit 0 after 87 minutes
+     - +0.135 after the last ECO round's repair; +0.133 at sign-off at 130 MHz, +0.774 at 120 MHz
+       (slow corner, ``func``)
+     - 0 at both sign-offs
+     - +0.051 (fast) at both sign-offs
+     - no overflow in the ECO rounds
+     - router violations 0 after each ECO round; DRC, LVS, antenna and routing clean at both
+       sign-offs
+     - 829,776 at sign-off
+     - 46,355 at sign-off (no fill)
