@@ -32,8 +32,9 @@ make restarted from the first ECO round on run R6's databases. Run R7 read **SIG
 `kenmare_kf_130` and for `kenmare_kf`, 30 checks passed each, goals included: power 34.87 mW at
 130 MHz and 32.18 mW at 120 MHz (goals 48.1 and 44.4), 829,776 um2 of cells (goal 832,073),
 setup +0.133 ns at 130 MHz and hold +0.051 ns at the fast corner (goals +0.10 and +0.02). Every
-own check passed and the make ended with status 0. No run has built commit f12ec7e from an empty
-build folder. The commits after f12ec7e hold records, a fix of the signoff target's views (it kept
+own check passed and the make ended with status 0. `signoff run --release` on run R7's database
+read SIGNOFF PASS for both configurations, 31 checks each, with both planted faults caught
+(`runs/release_2_2.rst`). No run has built commit f12ec7e from an empty build folder. The commits after f12ec7e hold records, a fix of the signoff target's views (it kept
 run R6's LEF in run R7's restart; the LEF was written again from run R7's database) and names of
 generated files.
 
