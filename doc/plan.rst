@@ -1162,7 +1162,9 @@ Verification
 The locked bench runs unchanged against a wrapper that holds release 2.0's RTL (tag v2.0) beside
 release 2.1's, drives both from the ports, and fails on any difference of their outputs in any
 cycle of ``clk`` or ``aclk`` (``make test-equivalence``). This finds a gate that drops a load
-even where the result checks of the bench would not. Each gate also has an assertion in the RTL
+even where the result checks of the bench would not. Since the ``clk`` logic now enters and leaves
+reset one edge later (section Resets), the wrapper delays release 2.0's ``rst_n`` by one ``clk``
+cycle. Each gate also has an assertion in the RTL
 that its register never drops a load that is read later.
 
 Judging the changes
