@@ -199,9 +199,9 @@ Open items and weaknesses:
   or SLVERR for a transfer handshaken at or before the reset entry without checking its effect.
   Its restart cases use cavities 3 and 7 with `ROUND_PERIOD` at 0.
 - CI runs `make test` three targets at a time (`.ci/run`). With an empty HOME on a clean clone
-  it passed on commit 8739c18 in 10 minutes, at a lower priority beside the two `--release` runs
-  (on 6d96377: 22 minutes at the lowest priority beside two closing runs; 25 minutes one target at
-  a time on 4751de4, the machine otherwise idle). The commits after 8739c18 change records and
+  it passed on commit 4ac6277 in 4 minutes, the machine otherwise idle, and on 124f72e in 8
+  minutes at a lower priority beside runs R5 and R7 (on 8739c18: 10 minutes beside the release
+  2.1 runs; 25 minutes one target at a time on 4751de4). The commits after 4ac6277 change
   documents only.
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
