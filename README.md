@@ -73,14 +73,16 @@ order, memories, registers and the cycle timing of normal operation are release 
 changed at the ports is in the interface specification (sections Clocks and resets, Operation and
 Resets).
 
-- An AXI4-Lite handshake could complete one to three `clk` edges after the `clk` logic had
-  entered reset, and end with SLVERR. The `clk` reset synchronizer now has four stages, so the
-  `clk` logic enters reset at the fourth `clk` edge after `rst_n` falls and leaves it at the fourth
-  after it rises, and its second stage warns the front end, which starts no transfer from one
-  cycle before the reset until the `clk` side is out of it. The `aclk` synchronizer keeps three.
-- A clear of `CONTROL.run` that was set again before the slot's end was lost: the next cavity's
-  slot followed and the unfinished round was counted. The sequencer now keeps the clear until the
-  slot ends, stops there, and starts a new round at cavity 0 two cycles after the slot's last.
+- No AXI4-Lite handshake completes after the `clk` logic has entered reset. The `clk` reset
+  synchronizer has four stages, so the `clk` logic enters reset at the fourth `clk` edge after
+  `rst_n` falls and leaves it at the fourth after it rises, and its second stage warns the front
+  end, which starts no transfer from one cycle before the reset until the `clk` side is out of it.
+  The `aclk` synchronizer keeps three.
+- A clear of `CONTROL.run` is kept until the slot ends, also when `run` is set again within the
+  slot. The estimator then stops at the slot's end and starts a new round at cavity 0 two cycles
+  after the slot's last cycle, and the unfinished round is not counted.
+- What release 2.1 did instead, and the runs that found and closed it, are in the commits of
+  8db950d and f12ec7e and in `runs/r7_release_2_2.rst`.
 - `make test-control` (`tests/control`) sweeps the fall of `rst_n` over back-to-back transfers and
   clears and sets `run` within slots. It fails all four of its runs on release 2.1's RTL and passes
   at the head. The locked bench, coverage and mutants pass (28 of 30 and 18 of 20, survivors 9,
