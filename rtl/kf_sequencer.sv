@@ -112,6 +112,8 @@ module kf_sequencer #(
   logic                  period_elapsed;
   logic                  run_previous;
   logic                  stop_pending;
+  logic                  restart_pending;
+  logic                  round_counts;
   logic                  slot_continues;
   logic                  slot_end;
   logic                  round_ending;
@@ -190,6 +192,19 @@ module kf_sequencer #(
   end
 
   assign slot_continues = run && !stop_pending;
+
+  // Remember a set of run after a clear until the slot ends
+  // The round whose eighth slot ends after run was set again is not counted. run may be cleared
+  // once more before the slot's end, so the set is kept rather than run sampled there.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      restart_pending <= 1'b0;
+    end else begin
+      restart_pending <= phase == PHASE_ROUND && !slot_end && (restart_pending || (run && stop_pending));
+    end
+  end
+
+  assign round_counts = !restart_pending && !(run && stop_pending);
 
   // Step through slots and rounds
   always_ff @(posedge clk or negedge reset_n) begin
@@ -589,7 +604,7 @@ module kf_sequencer #(
       round_count <= '0;
     end else if (run && !run_previous) begin
       round_count <= '0;
-    end else if (round_ending && !(run && stop_pending)) begin
+    end else if (round_ending && round_counts) begin
       round_count <= round_count + 32'd1;
     end
   end
