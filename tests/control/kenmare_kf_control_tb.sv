@@ -1,7 +1,9 @@
 // kenmare_kf control bench
 `timescale 1ns/1ps
 
-module kenmare_kf_control_tb;
+module kenmare_kf_control_tb #(
+  parameter int LANES = 2
+);
 
   // register map
   localparam logic [15:0] CONTROL_ADDRESS = 16'h0004;
@@ -24,11 +26,12 @@ module kenmare_kf_control_tb;
   localparam int TRAFFIC_TAIL = 64;
   localparam int DRAIN_CYCLES = 200;
 
-  // slot timing with two lanes
+  // slot timing: 222, 168 and 166 cycles with one, two and three lanes
   localparam int CAVITIES = 8;
-  localparam int SLOT_CYCLES = 168;
-  localparam int DRIVE_SLOT_CYCLE = 166;
-  localparam int LAST_SLOT_CYCLE = 167;
+  localparam int SLOT_CYCLES = LANES == 1 ? 222 : LANES == 2 ? 168 : 166;
+  localparam int DRIVE_SLOT_CYCLE = LANES == 1 ? 212 : SLOT_CYCLES - 2;
+  localparam int DRIVE_TO_SLOT = SLOT_CYCLES - DRIVE_SLOT_CYCLE;
+  localparam int LAST_SLOT_CYCLE = SLOT_CYCLES - 1;
   localparam int ROUND_CYCLES = CAVITIES * SLOT_CYCLES;
   localparam int START_TO_DRIVE = 3 + DRIVE_SLOT_CYCLE;
   localparam int RESTART_TO_DRIVE = SLOT_CYCLES + 1;
@@ -84,7 +87,9 @@ module kenmare_kf_control_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0] s_axil_rresp;
 
-  kenmare_kf dut (
+  kenmare_kf #(
+    .LANES (LANES)
+  ) dut (
     .clk,
     .aclk,
     .rst_n,
@@ -669,7 +674,7 @@ module kenmare_kf_control_tb;
   int set_first = SLOT_CYCLES;
   int set_last = -1;
 
-  // Set run from a stopped estimator and check cavity 0's drive in t + 3 + 166
+  // Set run from a stopped estimator and check cavity 0's drive in t + 3 + DRIVE_SLOT_CYCLE
   task automatic start_run(input string what, output bit ok);
     longint issue;
     longint handshake;
@@ -695,7 +700,7 @@ module kenmare_kf_control_tb;
       fail($sformatf("%s: first drive output of cavity %0d in cycle t+%0d, expected cavity 0 in t+%0d",
                      what, drive_cavities[drive], drive_cycles[drive] - t, START_TO_DRIVE));
     else
-      $display("run_restart phase %0d: %s, run set with t at cycle %0d, cavity 0 drive in t+%0d", aclk_phase, what,
+      $display("%s phase %0d: %s, run set with t at cycle %0d, cavity 0 drive in t+%0d", test_name, aclk_phase, what,
                t, START_TO_DRIVE);
   endtask
 
@@ -754,7 +759,7 @@ module kenmare_kf_control_tb;
       failed_cases++;
       return;
     end
-    slot_start = drive_cycles[previous_drive] + 2;
+    slot_start = drive_cycles[previous_drive] + DRIVE_TO_SLOT;
     stopped_drive = slot_start + DRIVE_SLOT_CYCLE;
 
     // clear and set run back to back
@@ -838,7 +843,7 @@ module kenmare_kf_control_tb;
                      eighth_drive));
       passed = 0;
     end
-    wait_edge(aclk_edge_at_or_after(eighth_drive + 2));
+    wait_edge(aclk_edge_at_or_after(eighth_drive + DRIVE_TO_SLOT));
     expect_round_count(1, $sformatf("after the new round's eighth slot (%s)", label), passed, response_edge);
 
     if (passed) begin
@@ -873,7 +878,7 @@ module kenmare_kf_control_tb;
       failed_cases++;
       return;
     end
-    slot_start = drive_cycles[previous_drive] + 2;
+    slot_start = drive_cycles[previous_drive] + DRIVE_TO_SLOT;
     stopped_drive = slot_start + DRIVE_SLOT_CYCLE;
     wait_edge(aclk_edge_at_or_after(slot_start));
     read_okay(ROUND_COUNT_ADDRESS, count_before, response_edge);
@@ -935,7 +940,7 @@ module kenmare_kf_control_tb;
     longint first;
     longint second;
     bit started;
-    int targets[7] = '{10, 50, 100, 150, -165, -166, -167};
+    int targets[7] = '{10, 50, 100, 150, -(LAST_SLOT_CYCLE - 2), -(LAST_SLOT_CYCLE - 1), -LAST_SLOT_CYCLE};
     int cavities[2] = '{3, 7};
 
     // every cavity unheld, rounds back to back; measure the write latencies
@@ -960,6 +965,162 @@ module kenmare_kf_control_tb;
              failed_cases);
   endtask
 
+
+  // ---------------------------------------------------------------------------------------------
+  // Round count after a clear, a set and a second clear within the eighth slot
+
+  int count_cases = 0;
+  int last_cycle_clears = 0;
+
+  // Write CONTROL so that the write acts at the end of a slot cycle, so that the sequencer sees the
+  // new run from the next cycle. Every slot start is an odd number of cycles after an aclk edge
+  // plus the write latency, so an even target is met exactly and an odd one a cycle early. A target
+  // below 0 follows the previous write back to back.
+  task automatic control_write_at(input longint slot_start, input int target, input logic [31:0] value);
+    longint handshake;
+    if (target >= 0)
+      wait_edge(aclk_edge_at_or_before(slot_start + target - effect_latency));
+    write_okay(CONTROL_ADDRESS, value, handshake);
+  endtask
+
+  // In cavity 7's slot, clear run, set it and clear it again. The slot runs to its end, the
+  // estimator stops, and the round is not counted: ROUND_COUNT reads 0.
+  task automatic count_case(input int clear_target, input int set_target, input int second_target);
+    int previous_drive;
+    int stopped;
+    int later;
+    int changes[3];
+    bit passed;
+    bit started;
+    longint slot_start;
+    longint stopped_drive;
+    longint response_edge;
+    logic [31:0] data;
+    string label;
+
+    passed = 1;
+
+    // one round completed since run was set, so ROUND_COUNT reads 1 in cavity 7's slot
+    wait_drive(7, edges, 2 * ROUND_CYCLES, previous_drive);
+    if (previous_drive < 0) begin
+      failed_cases++;
+      return;
+    end
+    wait_drive(6, drive_cycles[previous_drive], 2 * ROUND_CYCLES, previous_drive);
+    if (previous_drive < 0) begin
+      failed_cases++;
+      return;
+    end
+    slot_start = drive_cycles[previous_drive] + DRIVE_TO_SLOT;
+    stopped_drive = slot_start + DRIVE_SLOT_CYCLE;
+    wait_edge(aclk_edge_at_or_after(slot_start));
+    read_okay(ROUND_COUNT_ADDRESS, data, response_edge);
+    if (data !== 32'd1) begin
+      fail($sformatf("count case: ROUND_COUNT reads %0d at the start of cavity 7's slot, expected 1", data));
+      passed = 0;
+    end
+
+    // clear, set, clear
+    control_write_at(slot_start, clear_target, 32'h0);
+    control_write_at(slot_start, set_target, 32'h1);
+    control_write_at(slot_start, second_target, 32'h0);
+
+    // where the three writes took effect
+    changes[0] = run_change_after(slot_start, 0);
+    changes[1] = changes[0] < 0 ? -1 : run_change_after(run_changes[changes[0]].cycle + 1, 1);
+    changes[2] = changes[1] < 0 ? -1 : run_change_after(run_changes[changes[1]].cycle + 1, 0);
+    if (changes[2] < 0) begin
+      fail("count case: the run flop did not fall, rise and fall again");
+      failed_cases++;
+      return;
+    end
+    label = $sformatf("run 0 from slot cycle %0d, 1 from %0d, 0 from %0d", run_changes[changes[0]].slot_cycle + 1,
+                      run_changes[changes[1]].slot_cycle + 1, run_changes[changes[2]].slot_cycle + 1);
+    foreach (changes[k])
+      if (!run_changes[changes[k]].in_round || run_changes[changes[k]].cavity != 7
+          || run_changes[changes[k]].slot_cycle >= LAST_SLOT_CYCLE) begin
+        fail($sformatf("count case (%s): change %0d of the run flop fell outside cavity 7's slot", label, k));
+        failed_cases++;
+        return;
+      end
+    count_cases++;
+    if (run_changes[changes[2]].slot_cycle + 1 == LAST_SLOT_CYCLE)
+      last_cycle_clears++;
+
+    // the slot runs to its drive output, then nothing for two slots
+    wait_drive(-1, drive_cycles[previous_drive], 2 * SLOT_CYCLES, stopped);
+    if (stopped >= 0 && (drive_cycles[stopped] != stopped_drive || drive_cavities[stopped] != 7)) begin
+      fail($sformatf("%s: drive of cavity %0d in cycle %0d, expected cavity 7 in %0d", label,
+                     drive_cavities[stopped], drive_cycles[stopped], stopped_drive));
+      passed = 0;
+    end
+    wait_edge(stopped_drive + 2 * SLOT_CYCLES + 16);
+    later = drive_after(stopped_drive);
+    if (later >= 0) begin
+      fail($sformatf("%s: drive of cavity %0d %0d cycles after the stopped slot's", label, drive_cavities[later],
+                     drive_cycles[later] - stopped_drive));
+      passed = 0;
+    end
+
+    // STATUS.running low, the round not counted
+    wait_edge(aclk_edge_at_or_after(edges));
+    read_okay(STATUS_ADDRESS, data, response_edge);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS.running reads 1 after the stop", label));
+      passed = 0;
+    end
+    read_okay(ROUND_COUNT_ADDRESS, data, response_edge);
+    if (data !== 32'd0) begin
+      fail($sformatf("%s: ROUND_COUNT reads %0d after the stop, expected 0", label, data));
+      passed = 0;
+    end
+
+    // start again
+    start_run($sformatf("start after the count case (%s)", label), started);
+    passed &= started;
+    if (passed) begin
+      $display("count_restart phase %0d lanes %0d: %s: stopped after the slot, ROUND_COUNT 0", aclk_phase, LANES,
+               label);
+    end else begin
+      $display("count_restart phase %0d lanes %0d: %s: failed", aclk_phase, LANES, label);
+      failed_cases++;
+    end
+  endtask
+
+  task automatic test_count_restart();
+    longint first;
+    longint second;
+    bit started;
+    // Slot cycles at whose end the clear, the set and the second clear act, -1 for back to back
+    // with the write before. The last two cases let the sequencer see the second clear in the
+    // slot's last cycle.
+    int cases[7][3] = '{
+      '{32, 62, 86},
+      '{48, 78, 102},
+      '{70, 100, 126},
+      '{88, 118, 142},
+      '{20, -1, -1},
+      '{LAST_SLOT_CYCLE - 61, LAST_SLOT_CYCLE - 31, LAST_SLOT_CYCLE - 1},
+      '{LAST_SLOT_CYCLE - 61, 0, -1}};
+
+    wait_edge(aclk_edge_at_or_after(edges));
+    write_okay(HOLD_ADDRESS, 32'h0, first);
+    write_okay(ROUND_PERIOD_ADDRESS, 32'h0, second);
+    write_gap = second - first;
+    cases[6][1] = LAST_SLOT_CYCLE - 1 - int'(write_gap);
+    start_run("first start", started);
+    $display("count_restart phase %0d lanes %0d: a write acts %0d cycles after its aclk edge, back-to-back writes %0d cycles apart",
+             aclk_phase, LANES, effect_latency, write_gap);
+
+    foreach (cases[c])
+      count_case(cases[c][0], cases[c][1], cases[c][2]);
+
+    if (last_cycle_clears == 0)
+      fail("no count case cleared run in the slot's last cycle");
+    $display("count_restart phase %0d lanes %0d: %0d cases, %0d with the second clear in the slot's last cycle, %0d cases failed",
+             aclk_phase, LANES, count_cases, last_cycle_clears, failed_cases);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Run selection
 
@@ -974,6 +1135,7 @@ module kenmare_kf_control_tb;
     case (test_name)
       "reset_sweep": test_reset_sweep();
       "run_restart": test_run_restart();
+      "count_restart": test_count_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edge(edges + 4);

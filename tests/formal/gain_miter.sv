@@ -397,7 +397,7 @@ module gain_miter #(
     `SAME(u_clk_reset_sync.reset_delay) &&
     `SAME(u_clk_reset_sync.gen_fourth_stage.reset_final) &&
     `SAME(u_sequencer.phase) && `SAME(u_sequencer.cavity) && `SAME(u_sequencer.slot_cycle) &&
-    `SAME(u_sequencer.read_cycle) && `SAME(u_sequencer.stop_pending) &&
+    `SAME(u_sequencer.read_cycle) && `SAME(u_sequencer.stop_pending) && `SAME(u_sequencer.restart_pending) &&
     `SAME(u_sequencer.skip) && `SAME(u_sequencer.round_timer) && `SAME(u_sequencer.step_active) &&
     `SAME(u_sequencer.step_word) && `SAME(u_sequencer.step_load_source) && `SAME(u_sequencer.read_select) &&
     `SAME(u_sequencer.read_use) && `SAME(u_sequencer.response_enable) && `SAME(u_sequencer.count_enable) &&

@@ -34,14 +34,18 @@ vectors from the model.
 
 ## Control bench
 
-The bench `kenmare_kf_control_tb` in `tests/control` checks two control rules of the interface
-specification. No port may accept a transfer while the logic behind it is in
-reset, and a clear of `CONTROL.run` must stop the estimator at the end of the slot even when run is
-set again before the slot ends. It drives the block through its ports with its own clocks and
+The bench `kenmare_kf_control_tb` in `tests/control` checks three control rules of the interface
+specification. No port may accept a transfer while the logic behind it is in reset. A clear of
+`CONTROL.run` must stop the estimator at the end of the slot even when run is set again before the
+slot ends. A round whose eighth slot ends after run was set again is not counted, also when run is
+cleared once more before that slot ends. It drives the block through its ports with its own clocks and
 AXI4-Lite master, presents no samples and keeps `rc_ready` and `m_axis_tready` high. aclk is clk
-divided by two with no delay, and `+aclk_phase=1` shifts it by one clk cycle. `make test-control`
-builds the bench with Verilator as `tests/equivalence/run` does and runs both tests on both aclk
-phases. Give `--rtl DIR` to run it on another RTL folder:
+divided by two with no delay, and `+aclk_phase=1` shifts it by one clk cycle. The parameter `LANES`
+sets the block's lane count and the bench's slot timing (slots of 222, 168 and 166 cycles with
+one, two and three lanes). `make test-control` builds the bench with Verilator as
+`tests/equivalence/run` does, once for each lane count, and runs `reset_sweep` and `run_restart`
+with two lanes and `count_restart` with one, two and three, each on both aclk phases (ten runs).
+Give `--rtl DIR` to run it on another RTL folder:
 
     tests/control/run
     tests/control/run --rtl /path/to/rtl --build /tmp/control
@@ -54,11 +58,17 @@ a log it cannot read.
 |---|---|
 | `reset_sweep` | A clk reset alone, with aresetn high, in the middle of writes to `SAMPLE_T` and reads of `HOLD` offered back to back with `BREADY` and `RREADY` high. rst_n falls a third of a period after clk edge c and rises a quarter period after edge c+6, so the clk logic enters reset at edge E = c+4 and leaves it at L = c+10. c is swept over 24 successive clk offsets. A handshake at an aclk edge in (E, L] fails. Every transfer must get exactly one response, and every transfer handshaken after L must get OKAY. A read of `HOLD` returns 0x000000FF with OKAY and 0 with SLVERR, and `SAMPLE_T` read back after the traffic must hold the last write handshaken after L. It prints every offset and, per phase, the offsets with handshakes in (E, L] and the transfers completed. |
 | `run_restart` | With `HOLD` and `ROUND_PERIOD` at 0 and run set, cavity 0's drive output comes in t+169 and rounds follow back to back. Clearing run alone in cavity 3's slot lets that slot's drive output come, then none for two slots. `STATUS.running` then reads 0 and `ROUND_COUNT` is unchanged, and setting run again gives cavity 0's drive in t+169. Fourteen cases then clear and set run back to back within the slot of cavity 3 or 7, with the clear near slot cycles 10, 50, 100 and 150 or the set aimed at slot cycles 165, 166 and 167. Each case needs the stopped slot's drive output, then cavity 0's 169 cycles later with none between. `ROUND_COUNT` must read 0 after the new round's first drive output and 40 cycles before its last, and 1 once its eighth slot has ended. |
+| `count_restart` | With `HOLD` and `ROUND_PERIOD` at 0 and run set, seven cases each wait for a round to complete, read `ROUND_COUNT` = 1 at the start of cavity 7's slot, and then clear run, set it and clear it again within that slot. With two lanes the sequencer sees run 0, 1 and 0 from slot cycles 33, 63 and 87; 49, 79 and 103; 71, 101 and 127; 89, 119 and 143; 21, 29 and 37 (the three writes back to back); 107, 137 and 167; and 107, 159 and 167 (the set and the second clear back to back). In the last two the second clear is seen in the slot's last cycle; with one and three lanes they move with the slot's end. Each case needs the slot's drive output, then none for two slots, `STATUS.running` 0 and `ROUND_COUNT` 0, and then cavity 0's drive in t+3 plus the drive's slot cycle after run is set again. A run also fails unless all seven cases ran and two of them had the second clear in the slot's last cycle. |
 
 The bench reads the run flop and the sequencer's slot counter only to report in which slot cycle
 each write took effect. Every verdict comes from the ports and the register reads. With aclk
 aligned to clk, phase 1 moves the traffic one clk cycle against rst_n, so its sweep repeats phase
-0's with the offsets shifted by one. In `run_restart` both phases place the writes alike.
+0's with the offsets shifted by one. In `run_restart` and `count_restart` both phases place the
+writes alike: every slot starts an odd number of cycles after an aclk edge plus the write latency.
+
+The count test fails all six of its runs on release 2.2's RTL (tag v2.2), where every case reads
+`ROUND_COUNT` 1 after the stop, and passes at the head; `reset_sweep` and `run_restart` pass on
+both.
 
 ## Mutants that the locked bench does not catch
 
@@ -76,10 +86,12 @@ power and change no function. `mutant_19` proves the draw's mutant 19 as well.
 | 19 (`mutant_19`) | `rtl/kf_state_memory.sv:69`, `read_data_load` never reset | The read data gate can stay closed until the first clk edge of a reset. | `read_data` is held by its own reset in that cycle, and `read_data_load` takes the reset value of `capture_load` at the first clk edge of every reset. |
 | 102 (`mutant_101`) | `rtl/kf_control_registers.sv:364`, `!busy && aclk_reset` stuck at 1 in `request_seen` | `request_seen` follows `request_toggle` in every cycle, also while an access is in progress. | The aclk side changes the toggle during an access only through an aclk reset, which raises `aclk_reset` in the same cycle. The access is then cancelled and answered with the current toggle, and both designs hold the same `request_seen` again. During a clk reset the RTL can still accept a stale request into the write data register, but the next access reloads it before the sequencer reads it. |
 
-Mutant 104 (`rtl/kf_sequencer.sv:192`, `stop_pending` stuck at 0 in `slot_continues`) loses a clear
-of `CONTROL.run` that is set again within the slot. The locked bench never does that. The control bench, run
-once on a copy of the RTL with this change, fails `run_restart` in both phases (the next drive
-output is of cavity 4 after 168 cycles instead of cavity 0 after 169).
+Mutant 104 (`rtl/kf_sequencer.sv:194`, `stop_pending` stuck at 0 in `slot_continues`) loses a clear
+of `CONTROL.run` that is set again within the slot. The locked bench never does that. The control
+bench, run once on a copy of the head's RTL with this change, fails `run_restart` in both phases (14
+cases each) and passes `count_restart`, where run is low at the slot's end. A copy without
+`restart_pending` in the round count's condition, which is not in the draw, fails `count_restart`
+in all six runs and passes the other four.
 
 ### Running the proofs
 
