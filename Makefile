@@ -97,8 +97,9 @@ check-spares: $(SPARES_ODB)
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 # The spare cells of the final database for the integration notes, one row a cell (generated;
-# committed as runs/spares_2_2.tsv for the head; runs/spares_2_1.tsv is release 2.1's)
-SPARE_LIST ?= runs/spares_2_2.tsv
+# committed as runs/spares_2_3.tsv for the head; runs/spares_2_2.tsv and runs/spares_2_1.tsv are
+# those of releases 2.2 and 2.1)
+SPARE_LIST ?= runs/spares_2_3.tsv
 spare-list: $(SPARES_ODB)
 	env ODB=$(SPARES_ODB) SPARE_LIST=$(SPARE_LIST) SPARE_MIN_CELLS=$(SPARE_MIN_CELLS) \
 	  SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) SPARE_GROUP_CELLS=$(SPARE_GROUP_CELLS) SPARE_LIMIT=$(SPARE_LIMIT) \
@@ -140,7 +141,7 @@ check-views:
 
 # Layout picture by unit, with the cells named in LAYOUT_HIGHLIGHT drawn on top
 LAYOUT_PICTURE ?= $(CHECK_DIR)/layout.png
-LAYOUT_TITLE ?= $(DESIGN_NAME) release 2.2
+LAYOUT_TITLE ?= $(DESIGN_NAME) release 2.3
 LAYOUT_HIGHLIGHT ?=
 # The spare cells are marked by their name's prefix
 LAYOUT_HIGHLIGHT_PREFIX ?= spare_

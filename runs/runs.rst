@@ -423,3 +423,18 @@ folder under the run's name.
        sign-offs
      - 829,776 at sign-off
      - 46,355 at sign-off (no fill)
+   * - R8 (``r8_release_2_3.rst``), the closing run of release 2.3
+     - 421f185 (the round count mend) from an empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for ``kenmare_kf_130`` and
+       ``kenmare_kf``, every own check passed, exit 0 after 120 minutes on a shared machine
+     - -0.384 placed; -0.975 at the clock tree (``scan_mode`` paths of the flow's SDC); -0.546 at
+       global route; -0.225 routed; +0.201 extracted and at sign-off at 130 MHz, +0.825 at
+       120 MHz
+     - -6.61 placed; -17.33 at global route; 0 at both sign-offs
+     - +0.038 at the clock tree; +0.051 (fast) at both sign-offs
+     - 0 at global route (38.03%); no overflow in the last two ECO rounds, 1 tile left to the
+       detailed router in the first
+     - router violations 0 after the tenth iteration and after each ECO round; DRC, LVS, antenna
+       and routing clean at both sign-offs
+     - 762,565 placed; 828,466 at sign-off
+     - 42,332 placed; 46,188 at sign-off (no fill)
