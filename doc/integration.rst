@@ -16,6 +16,63 @@ are those of run P17 (built from commit bfc2175, the flow of release 1.0), the c
 which passed sign-off (SIGNOFF PASS; see the README).
 
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2 with the round count mended in the RTL. It is one layout signed off
+twice, as ``kenmare_kf_130`` at 130 MHz and as ``kenmare_kf`` at 120 MHz (run R8, commit
+421f185). What changes for the chip:
+
+- ``ROUND_COUNT`` no longer counts a round whose eighth slot saw ``run`` set again, also when
+  ``run`` is cleared once more before that slot ends (release 2.2 counted it then). Nothing else
+  changes at the ports: the stop at the slot's end and the new round at cavity 0 are release
+  2.2's.
+- The outline, the signal and supply pins, their order, the memories and the scan ports are
+  release 2.2's. Every ``PIN`` block of the LEF abstract equals release 2.2's but for the antenna
+  lines of 44 inputs (``rc_ready``, the AXI4-Lite addresses, some write data bits and
+  ``scan_in[0]``). The obstruction on Metal1 to Metal5 ends at x = 1,782.385 um (release 2.2:
+  1,784.305 um).
+- Use the timing models, SPEF, netlist and GDS of release 2.3 together. Worst setup slack at the
+  slow corner is +0.201 ns at 130 MHz and +0.825 ns at 120 MHz, inside the block; worst hold is
+  +0.051 ns at the fast corner, and +0.091 ns on the ports' output hold. The block's clock
+  insertion delay is 3.63 ns (``clk``) and 3.72 ns (``aclk``) at the slow corner and 1.44 and
+  1.54 ns at the fast corner (release 2.2: 3.66 and 3.59 ns slow), which your clock tree must
+  balance anew. The worst output setup is +0.684 ns at 130 MHz.
+- Power over the workload run is 32.02 mW at 120 MHz and 34.69 mW at 130 MHz.
+- The netlist has 6,370 scan flops: the RTL's 6,306 (the new one is the sequencer's pending
+  restart) and 64 spare flops. Chains 0 to 6 (``clk``) hold 895 or 896 flops and chain 7
+  (``aclk``) 100. Test patterns made for release 2.2 do not fit; the chain order is in the
+  layout's ``reports/scan_chains.txt``.
+- No delay cell stands in the lanes' clock chains any more: the ECO found no lane register short
+  of its margin.
+
+Spare cells
+-----------
+
+The base layers hold 640 spare cells in 64 groups of ten, for a metal-only change: in each group
+two tie-high cells (``sg13g2_tiehi``), an antenna diode (``sg13g2_antennanp``), an inverter
+(``sg13g2_inv_1``), a two-input NAND and NOR (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), an AND-OR
+(``sg13g2_a21oi_1``), a multiplexer (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``) and a scan
+flop (``sg13g2_sdfrbpq_1``). A group's cells are named ``spare_g<group>_<cell>_<k>`` and were
+placed in two rows at the group's site, but legalization spread some groups: 113 of the 640 cells
+lie more than 20 um (Manhattan) from their group's median place, up to 67 um in group 18, so take
+each cell's place from the list. The list of every spare by group, name, cell, lower-left corner
+and orientation is ``runs/spares_2_3.tsv``, written by ``make spare-list`` from run R8's final
+database. Some groups lie in the SRAM channels and the rest west of the SRAM column, and every
+register of the block lies within 140.4 um (straight line) of a group's centre.
+
+- Every input of a spare is tied to one of its group's tie-high cells, at most eight inputs a tie;
+  a change that uses a spare cuts its inputs from the tie in metal. The outputs of the
+  combinational spares are open; each spare flop's output drives the next flop's scan input.
+- The combinational spares are ``dont_touch`` in the database, so no repair moved or resized them.
+- The spare flops are clocked from ``clk`` through the tree, with their reset and data inputs tied
+  high (reset inactive) and their scan input and output in the chains, so scan shift passes
+  through them and a change that uses one keeps full scan. There is no spare flop on ``aclk``.
+- The spares draw 0.34 mW at 120 MHz over the workload (run R8, sign-off's power by instance read
+  by ``scripts/power_by_unit.py``).
+- The spares have not been used: release 2.3's change needed a new flop with scan, reset and
+  clock, and was laid out again from the RTL.
+
 Release 2.2
 ===========
 
@@ -49,31 +106,7 @@ f12ec7e). What changes for the chip:
 - Seven clock buffers ahead of lane 0's product registers are delay cells
   (``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``), put there by the ECO for setup; they
   are part of the block's clock tree and need nothing from the chip.
-
-Spare cells
------------
-
-The base layers hold 630 spare cells in 63 groups of ten, for a metal-only change: in each group
-two tie-high cells (``sg13g2_tiehi``), an antenna diode (``sg13g2_antennanp``), an inverter
-(``sg13g2_inv_1``), a two-input NAND and NOR (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), an AND-OR
-(``sg13g2_a21oi_1``), a multiplexer (``sg13g2_mux2_1``), a buffer (``sg13g2_buf_2``) and a scan
-flop (``sg13g2_sdfrbpq_1``). A group's cells are named ``spare_g<group>_<cell>_<k>`` and were
-placed in two rows at the group's site, but legalization spread some groups: 100 of the 630 cells
-lie more than 20 um (Manhattan) from their group's median place, up to 170 um in group 8, so take
-each cell's place from the list. The list of every spare by group, name, cell, lower-left corner
-and orientation is ``runs/spares_2_2.tsv``, written by ``make spare-list`` from run R7's final
-database. Some groups lie in the SRAM channels and the rest west of the SRAM column, and every
-register of the block lies within 134.4 um (straight line) of a group's centre.
-
-- Every input of a spare is tied to one of its group's tie-high cells, at most eight inputs a tie;
-  a change that uses a spare cuts its inputs from the tie in metal. The outputs of the
-  combinational spares are open; each spare flop's output drives the next flop's scan input.
-- The combinational spares are ``dont_touch`` in the database, so no repair moved or resized them.
-- The spare flops are clocked from ``clk`` through the tree, with their reset and data inputs tied
-  high (reset inactive) and their scan input and output in the chains, so scan shift passes
-  through them and a change that uses one keeps full scan. There is no spare flop on ``aclk``.
-- The spares draw 0.33 mW at 120 MHz over the workload (run R7, sign-off's power by instance read
-  by ``scripts/power_by_unit.py``).
+- Release 2.2's 630 spare cells in 63 groups are listed in ``runs/spares_2_2.tsv`` (run R7).
 
 Release 2.1
 ===========
