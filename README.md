@@ -33,7 +33,8 @@ the fast corner (goals +0.10 and +0.02). Every own check passed and the make end
 after 120 minutes, on a machine that ran the tests and a CI run beside it. `signoff run
 --release` on run R8's database read SIGNOFF PASS for both configurations, 31 checks each, with
 both planted faults caught (`runs/release_2_3.rst`). The commits after 421f185 hold the control
-bench's new test, the records and the documents; none changes the RTL or the flow.
+bench's new test, the formal gain miter's compare of the new flop, the records, the documents
+and the release's file names in the Makefile; none changes the RTL or the flow.
 
 Release 2.2 (commit f12ec7e, tag v2.2) was signed off by run R7 (`runs/r7_release_2_2.rst`), which
 make restarted from the first ECO round on the databases of run R6, and by its `--release` runs
