@@ -234,10 +234,10 @@ Open items and weaknesses:
   Its restart cases use cavities 3 and 7 and its count cases cavity 7, all with `ROUND_PERIOD` at
   0 and every cavity unheld.
 - CI runs `make test` three targets at a time (`.ci/run`). With an empty HOME on a clean clone
-  it passed on commit 4ac6277 in 4 minutes, the machine otherwise idle, and on 124f72e in 8
-  minutes at a lower priority beside runs R5 and R7 (on 8739c18: 10 minutes beside the release
-  2.1 runs; 25 minutes one target at a time on 4751de4). The commits after 4ac6277 change
-  documents only.
+  it passed on commit fe48f75 in 5 minutes, the machine otherwise idle, and on 38835dc (the new
+  control test) in 6 minutes beside run R8; earlier, on 4ac6277 in 4 minutes idle and on 124f72e
+  in 8 minutes beside runs R5 and R7 (on 8739c18: 10 minutes beside the release 2.1 runs; 25
+  minutes one target at a time on 4751de4). The commits after fe48f75 change documents only.
 - The `.odb` files of one commit are not byte-identical from global route on: OpenDB's
   append-only list of the pins that took each access point changes order from run to run, while
   the DEF and every other content repeat (run R1, `runs/r1_repeat.rst`). Run R2's global route
